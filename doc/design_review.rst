@@ -1,0 +1,109 @@
+Krabi-RLIC design review
+========================
+
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only
+the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second review of the
+plan followed, again by reading alone. Each finding below held for the plan as it then stood. The table gives the failing
+case, its severity, the fix now in the Krabi-RLIC plan and interface, and the test or run that covers it. Bench runs are
+named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Context for user U (slot 0 estimates), cancel U slot 0, context for U (slot 1 estimates), cancel U slot 1, with
+       both lanes busy. Both context writes land before the first pass starts, so slot 0 is regenerated with slot 1's
+       estimates. A write during a lane's eight-word load mixes words
+     - serious
+     - A pass uses the last context written before its command. The parser holds a context write header while an
+       earlier pass of that user has not loaded its context
+     - bench ``test=order``, message model
+   * - R2
+     - The demodulator streams 2,048 reads to a memory that lane 0 owns. With the demodulator ahead of the lanes the pass
+       takes 18,648 cycles, over the 16,600 limit
+     - serious
+     - The owning lane has two reserved cycles in each eight. The demodulator waits at most one cycle
+     - bench ``test=workload`` asserts the longest pass and the demodulator latency
+   * - R3
+     - After reset nothing supplies the 42-bit long-code state or the short-PN phase, so every cancel adds its replica
+       as noise
+     - serious
+     - A timing command loads the states of a named slot's first chip. The block steps them, stores them per slot and
+       echoes them
+     - bench ``test=timing`` with a correct and a wrong state
+   * - R4
+     - ``rst_fe_n`` alone clears only the FIFO write pointer, so the read side sees 11 entries in an 8-entry FIFO and every
+       later chip shifts by half a chip. ``rst_core_n`` alone lets the write side accept samples behind a reset core
+     - serious
+     - Either reset clears both halves of the ingress. Nothing is written until the next subframe start, which lands in
+       memory 0, and an interrupted slot never becomes ready
+     - bench ``test=reset_fe``, ``test=reset_core``, ``test=reset_both``
+   * - R5
+     - The tree was planned to 0.7 ns of clock slew at slow, but sign-off allows 150 ps at typical on every clock pin, and
+       the ECO freezes the tree
+     - serious
+     - Every clock pin at most 150 ps at typical, memory clock pins and gate outputs included. Each clock gate drives a
+       buffer
+     - own clock-slew script on the final layout at every corner and mode
+   * - R6
+     - The ECO configuration includes the base limits with 1.0 ns of maximum transition, so a 0.9 ns net passes ECO
+       sign-off
+     - serious
+     - The ECO's SDC sets 0.7 ns and 60 ps of hold uncertainty, and the base repairs data nets toward 0.7 ns
+     - ECO sign-off run with a planted net over 0.7 ns
+   * - R7
+     - Port budgets were computed without the 0.35 ns setup uncertainty
+     - minor
+     - Restated as 5.01, 6.71 and 30.51 ns
+     - sign-off timing in ``func`` at the slow corner
+   * - R8
+     - Choosing ``NUM_LANES`` by cell count could take a third lane to reach a size, or one lane if buffers are counted
+     - minor
+     - The count is of logic cells, buffers and ties aside. A third lane adds throughput that the customer accepts
+     - first synthesis run record
+   * - S1
+     - Cancel A arrives before A's symbols, a context write for A follows and the decoder has filled all four regions.
+       If the cancel waits for symbols, the held context write stops the command link and no region is ever freed
+     - serious
+     - Symbol packets carry the user. A region becomes valid at its last word and is released by the release bit of the
+       user's last cancel, whether done, fenced or refused. A cancel with no valid region is refused with reason 2
+     - bench ``test=order``, message model
+   * - S2
+     - ``rst_fe_n`` clears the core half of the ingress asynchronously, so its write request, address and data change
+       at any point of the ``clk_core`` cycle and can upset the arbiter or a memory's inputs
+     - serious
+     - The front-end reset enters ``clk_core`` through a synchronizer and clears the core half synchronously, one cycle
+       before a cleared write pointer can be seen. The minimum reset length covers this
+     - bench ``test=reset_fe``, sign-off crossings check
+   * - S3
+     - A finger delayed by 20 chips needs chips before the slot's first chip, but only the states at chip 0 are stored,
+       so the first chips of every slot are cancelled wrongly
+     - serious
+     - The lane steps the code registers back 33 chips and takes the previous slot's symbols from the same slice. Chips
+       outside the subframe contribute nothing
+     - bench ``test=cancel``
+   * - S4
+     - A pass queued behind another on the same memory survives the fence when the ring returns, and runs on the next
+       subframe's samples
+     - serious
+     - When a memory becomes filling, every queued command that names it is marked fenced and reported in queue order
+     - bench ``test=fence``, cycle model
+   * - S5
+     - After ``rst_fe_n`` alone the ready slots lose their stored code states, and new slots become ready with cleared
+       generators
+     - serious
+     - The slot table is reset only by ``rst_core_n``. The ingress reports its reset on the status link and no slot
+       becomes ready until a new timing command has taken effect
+     - bench ``test=reset_fe``
+   * - S6
+     - A timing command delayed past its slot loads the codes one slot late, and its echo still matches what was sent
+     - serious
+     - The timing command names its ring memory and is refused with reason 4 unless that memory is the next to fill. The
+       echo names the memory that received the states
+     - bench ``test=timing``

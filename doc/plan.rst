@@ -1,0 +1,263 @@
+Krabi-RLIC plan
+===============
+
+Krabi-RLIC is the reverse-link interference canceller of an EV-DO base-station modem, one instance per sector. Samples
+of two receive antennas arrive at twice the 1.2288 Mcps chip rate and are stored in a ring of eight slot memories, which
+holds the subframe arriving and the subframe being processed. For each user that the decoder has decoded, a lane
+regenerates the user's received signal from its re-encoded symbols, codes and channel estimates, and subtracts it from a
+stored slot. The demodulator then reads the residual, in which weaker users can be decoded. A re-estimator correlates the
+residual with a user's pilot and returns new channel estimates.
+
+The block is one flat design, ``krabi_rlic``, in IHP SG13G2 at 85 MHz. This plan is its specification together with the
+Krabi-RLIC interface, which gives everything seen at the ports. Here are the units, memories, clocks, floorplan and the
+budgets derived from them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Module
+     - Function
+     - Storage
+   * - ``rlic_ingress``
+     - Takes half-chip samples on ``clk_fe``, crosses them to ``clk_core`` through an asynchronous FIFO, packs each chip
+       into a 64-bit word and writes it to the filling slot. Steps the code generators once a chip and reports their
+       states at each slot start
+     - 8-entry FIFO in flops, code generators
+   * - ``rlic_cmd_parser``
+     - Parses controller packets, writes user context, forwards timing commands, queues cancel and re-estimate commands
+       and holds a context write behind an earlier pass of the same user
+     - context memory, pass queue, per-user count of queued passes
+   * - ``rlic_sym_stage``
+     - Packs two 32-bit symbol words into one 64-bit word, allocates and releases the four symbol regions
+     - symbol memory, region table
+   * - ``rlic_lane``
+     - Regenerates one user in one slot and subtracts it by read-modify-write with saturation. ``NUM_LANES`` copies
+     - delay line of spread chips
+   * - ``rlic_arbiter``
+     - Tracks slot states, issues the queue head in order, fences passes, grants each ring memory once a cycle and serves
+       the demodulator
+     - slot table with stored code states, ownership
+   * - ``rlic_ring_port``
+     - One per ring memory, beside its pin face. Read capture register
+     - 64-bit register
+   * - ``rlic_reest``
+     - Correlates the residual with a user's pilot per finger, antenna and half slot
+     - 16 complex accumulators
+   * - ``rlic_status``
+     - Merges the units' status packets onto the status link
+     - output register
+   * - ``rlic_sram_2048x64``, ``rlic_sram_512x64``
+     - Wrappers of the kit's single-port memories
+     -
+   * - ``rlic_clock_gate``, ``rlic_sync``, ``rlic_reset_sync``
+     - Wrappers of the clock gate cell, the synchronizer and the reset synchronizer
+     -
+
+``NUM_LANES`` may be 1 to 3. It is set to the value whose synthesized count of logic cells (buffers and ties aside) is
+nearest 30,000. Each lane adds throughput, so the count is a choice of function that the customer allows.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``g_ring[0..7].u_ring``
+     - ``RM_IHPSG13_1P_2048x64_c2_bm_bist``
+     - 784.48 x 626.70
+     - One slot of 2,048 chip words
+   * - ``u_context``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - Eight context words for each of 64 users
+   * - ``u_symbols``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - Four symbol regions of 128 words
+
+Every write is a whole word, so ``A_BM`` is tied high. The BIST port is parked and ``A_DLY`` is tied high, as the datasheet
+recommends. The memories read in one cycle. Clock to ``A_DOUT`` is 9.05 ns at the slow corner, 5.43 ns at typical and
+3.35 ns at fast, from the kit's datasheet.
+
+Pass cycle budget
+-----------------
+
+A lane spends eight cycles on each chip, one for each of four fingers at each of two half-chip phases, and the owning
+lane reserves two of every eight cycles of its memory for its read and its write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - 2,048 chips at 8 cycles
+     - 16,384
+   * - Context load, gain scaling, code back-stepping, delay-line preroll and pipeline drain
+     - at most 116
+   * - Design target, leaving 100 cycles of margin
+     - 16,500
+   * - Pass limit
+     - 16,600
+
+A slot lasts 141,667 core cycles, so a subframe allows 8 passes a lane less the time lost at the fences. With two lanes
+that is 68 passes, or 17 users at four passes each. A re-estimate pass reads each chip word once for each enabled finger,
+so it takes at most 8,192 reads plus the demodulator's share of the memory.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Domain
+   * - ``clk_core``
+     - 11.764 ns (85 MHz)
+     - 40 ns
+     - every unit but the front half of the ingress
+   * - ``clk_fe``
+     - 50.862 ns (19.6608 MHz)
+     - 40 ns
+     - sample register and FIFO write side
+
+The two clocks are asynchronous. The only crossings are the ingress FIFO, whose Gray pointers pass through
+``rlic_sync``, the front-end reset into the core half of the ingress, and the reset synchronizers. The write pointer
+takes three stages into ``clk_core`` and the front-end reset two, so the core half is cleared one cycle before it can see
+a cleared pointer. Each domain has its own asynchronous reset, released through ``rlic_reset_sync``, which is bypassed in
+test mode so that scan controls the resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - functional operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift, eight chains on ``clk_core`` and one on ``clk_fe``
+
+Clock gates use ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. The ring port read registers, the lane and
+re-estimator datapaths and the context registers are gated. No scan chain mixes clocks or ends on a synchronizer's first
+stage.
+
+Floorplan
+---------
+
+The block is long and narrow, wedged between the demodulator array to the north and the uplink front end to the south.
+The controller, the status link, the clocks and the scan ports use the west edge.
+
+::
+
+                 north: sym_*                  dm_* (centre)
+    +---------------------------------------------------------------------+
+    |[context][symbols]                                                   |
+   W| parser  symbol staging   lane 0   arbiter   lane 1   re-estimator   |
+    |                              ingress (clk_fe)                       |
+    |  ring port slices along the whole row, each above its memory's pins |
+    |[ring 0][ring 1][ring 2][ring 3] || [ring 4][ring 5][ring 6][ring 7] |
+    +---------------------------------------------------------------------+
+                 south: fe_* (centre channel)
+
+The eight ring memories form one row along the south edge, flipped (``MX``) so that their pins face north into the logic
+band. They stand 20 um apart, with a 60 um channel between ring 3 and ring 4 that carries the sample input north. The
+channels are blocked for standard cells. The context and symbol memories stand at the north edge at the west end, with
+their pins facing south. Each ring port slice is placed against its memory's pin face. The arbiter and the lanes sit at the
+middle of the band, so the farthest memory is about 3.3 mm away. The 64-bit buses run east and west on Metal3 and Metal5,
+and Metal5 also crosses the memories. Pins are placed by a script from the written pin order, on Metal3 at the west edge
+and Metal2 at the north and south edges.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Ring memories, 8 x 784.48 x 626.70 um
+     - 3.933 mm2
+   * - Context and symbol memories, 2 x 784.48 x 191.34 um
+     - 0.300 mm2
+   * - Standard cells after scan, clock tree, repair and memory ties (estimate)
+     - 0.70 mm2
+   * - Core area at 52% utilization
+     - 9.49 mm2
+   * - Ring row, 8 x 784.48 + 6 x 20 + 60 um
+     - 6,455.8 um
+   * - Core, width x height
+     - 6,460 x 1,470 um (4.4 to 1)
+
+Utilization is the area of standard cells and macros over the core area, without fill and decap. The outline is fixed from
+the measured cell area at RTL freeze.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Budget at the slow corner
+   * - Memory read, clock to ``A_DOUT``
+     - 9.05 ns, 9.59 ns with 5% derate and full load
+   * - ``A_DOUT`` to the port slice register
+     - 11.764 - 0.35 - 9.59 - setup + early memory clock, about 2.3 ns
+   * - Request register to grant, slot-hazard compare and the farthest memory's ``A_MEN``
+     - one cycle less the early memory clock and 0.85 ns of memory setup, about 9.5 ns
+   * - Port slice register to a reader 3.3 mm away, through the 8:1 read mux
+     - one cycle
+   * - Memory input hold (``A_DIN`` 1.05 ns slow, 0.41 ns fast)
+     - met by the early memory clock, with delay cells where short
+   * - Command and status ports
+     - 11.764 - 6.4 - 0.35 = 5.01 ns inside the block
+   * - Symbol and demodulator ports
+     - 11.764 - 4.7 - 0.35 = 6.71 ns inside the block
+   * - Sample input
+     - 50.862 - 20 - 0.35 = 30.51 ns inside the block
+
+Each memory's clock pin is clocked 0.5 to 0.8 ns ahead of its port slice at the slow corner. This gives the read path its
+2.3 ns and turns the memory's input hold into margin.
+
+Hold buffers stay within 6% of the standard-cell area in the base revision, about 42,000 um2 at the estimate. The memory
+inputs in use are about 780 pins. One ``sg13g2_dlygate4sd3_1`` on each (16.33 um2, 0.66 ns at slow) would take 12,700 um2,
+so the budget holds even where the early memory clock falls short.
+
+Power grid
+----------
+
+Metal1 carries the cell rails. Metal5 stripes cross each memory to reach its Metal4 supply pins (``VDD!``, ``VDDARRAY!``
+and ``VSS!``). TopMetal1 carries vertical straps and TopMetal2 horizontal straps, and the TopMetal2 straps are the block's
+supply pins, where the chip's grid feeds it. ``VDDARRAY!`` is joined to ``VDD``. The static drop limit is 3% on each of
+``VDD`` and ``VSS``.
+
+Clock tree
+----------
+
+``clk_core`` enters at the middle of the west edge. A buffered trunk runs to the band's centre and then divides into
+eight taps, one above each ring memory. The leaves are built from the taps. Each memory's clock pin hangs on its tap ahead
+of the leaves. Every clock pin, the memories' ``A_CLK`` and the clock gates' outputs included, sees at most 150 ps of slew
+at the typical corner (about 0.23 ns at slow), so each clock gate drives a buffer. Port registers on the west and north
+edges are balanced to within 0.3 ns of their mean. ``clk_fe`` has its own small tree at the centre channel.
+
+Second stepping
+---------------
+
+The second stepping raises the hold uncertainty to 60 ps and lowers the maximum transition on core nets to 0.7 ns. It
+is an ECO on the routed base database, with the clock tree, the flops and the macros frozen, at most 3% of instances
+touched, no flop added and setup met in both modes. Its constraints set the 60 ps and the 0.7 ns themselves. The base is
+built with data nets repaired toward 0.7 ns where that is cheap, and keeps whitespace along the ring port slices for the
+ECO's hold buffers, whose total stays within 8% of the standard-cell area.

@@ -1,0 +1,22 @@
+include = "signoff/krabi_rlic.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/krabi_rlic/1_synth.v"
+odb = "build/krabi_rlic/6_final.odb"
+gds = "build/krabi_rlic/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/krabi_rlic_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/krabi_rlic_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
