@@ -19,23 +19,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 11.764, "target_ns": 11.764},
-    {"port": "clk_fe", "period_ns": 50.862, "target_ns": 50.862}
+    {
+      "port": "clk_core",
+      "period_ns": 11.764,
+      "target_ns": 11.764
+    },
+    {
+      "port": "clk_fe",
+      "period_ns": 50.862,
+      "target_ns": 50.862
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fe_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fe_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "krabi_rlic_tb",
-    "files": ["tb/krabi_rlic_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "files": [
+      "tb/krabi_rlic_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=cancel",
+      "+test=order",
+      "+test=timing",
+      "+test=fence",
+      "+test=reestimate",
+      "+test=reset_fe",
+      "+test=reset_core",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=backpressure +seed=2",
+      "+test=malformed"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rlic_model.py",
-  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/krabi_rlic_func.sdc"]},
-  "goal": {"figure": "bench_lane_slot_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/krabi_rlic_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_slot_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

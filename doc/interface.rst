@@ -232,9 +232,18 @@ A packet whose length differs from the table, or whose opcode is not listed, is 
 refused with reason 3. A context write cut short has written the words before the fault, so that user's context is
 undefined until it is written again.
 
-``cmd_ready`` is low while the core is in reset, while the pass queue (8 entries) is full and a cancel or re-estimate
-header is offered, while a refusal waits for the status link, and while a context write is held (see Context). It is
-never low for a reason that only a later command could remove.
+Each word enters a two-word input buffer, and ``cmd_ready`` comes from a register, so it can't depend on the word
+offered in the same cycle. A word that can't be processed yet waits at the head of the buffer, one more word may be taken
+behind it, and ``cmd_ready`` then stays low until the head can go on. No word behind a waiting word is processed before it.
+A word waits while
+
+* it is a cancel or re-estimate header and the pass queue (8 entries) is full,
+* it is the header of a held context write (see Context),
+* it is a context data word and a lane or the re-estimator reads the context memory in that cycle,
+* it would cause a refusal and the previous refusal still waits for the status link.
+
+``cmd_ready`` is also low while the core is in reset. It is never low for a reason that only a later command could
+remove.
 
 Timing command
 ~~~~~~~~~~~~~~
@@ -283,8 +292,8 @@ The context memory holds eight 64-bit words for each user, at address ``8 * user
      - not used
 
 A pass uses the context that was last written for its user before the pass's command on the link. To keep this, the
-header of a context write for user U is not accepted (``cmd_ready`` low) while any earlier pass of U has not yet loaded its
-context. A pass loads its context once at its start. A pass that ends before loading it (refused or fenced in the queue)
+header of a context write for user U waits in the input buffer, and none of its words is written, while any earlier pass
+of U has not yet loaded its context. A pass loads its context once at its start. A pass that ends before loading it (refused or fenced in the queue)
 releases the hold at its end.
 
 Symbol stream
@@ -515,13 +524,14 @@ one cycle before a cleared FIFO write pointer can be seen there, so no core regi
        becomes empty. Ready memories, their stored code states, passes, the queue and every other core port stay as they
        are. The ingress reset word is sent at the end
 
-The minimum length of each reset is four ``clk_fe`` cycles (203.4 ns, 18 ``clk_core`` cycles) with both clocks running. This
+The minimum length of each reset is 211.8 ns with both clocks running, which is 18 ``clk_core`` cycles and more than four
+``clk_fe`` cycles. This
 covers the two-stage synchronizers of both domains, the three-stage FIFO pointer synchronizer and the synchronous clear
 of the core half.
 
 No port accepts a transfer while the logic behind it is in reset. ``cmd_ready``, ``sym_ready`` and ``dm_req_ready`` are low,
-and ``sts_valid`` and ``dm_rsp_valid`` are low, from the assertion of ``rst_core_n`` until two ``clk_core`` cycles after its
-release. Samples are dropped while either reset holds the ingress, and until the first ``fe_subframe_start`` after it.
+and ``sts_valid`` and ``dm_rsp_valid`` are low, from the assertion of ``rst_core_n`` until at least the second rising edge of
+``clk_core`` after its release. Samples are dropped while either reset holds the ingress, and until the first ``fe_subframe_start`` after it.
 
 In test mode both synchronizers are bypassed, so the resets follow the reset ports and scan controls them.
 
@@ -545,7 +555,7 @@ Meeting requests
    * - The ingress and a fenced pass
      - The pass stops at the fence. None of its later writes reaches the memory
    * - A context write and a queued pass of the same user
-     - The write's header waits until the pass has loaded its context
+     - The write's header waits in the input buffer until the pass has loaded its context
    * - A context write and a queued pass of another user
      - Order free. The pass uses the context current when it loads
    * - A command for a slot not yet arrived or already overwritten

@@ -1,0 +1,17 @@
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+
+  output GCLK;
+  input GATE;
+  input CLK;
+  input SCE;
+
+  reg enable_latch;
+
+  // transparent while the clock is low
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latch = GATE | SCE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

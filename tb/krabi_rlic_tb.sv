@@ -1,0 +1,2484 @@
+`timescale 1ns/1ps
+
+module krabi_rlic_tb;
+
+  localparam real FE_PERIOD_NS = 50.862;
+  localparam int SLOT_CHIPS = 2048;
+  localparam int SLOT_SAMPLES = 4096;
+  localparam int PASS_LIMIT = 16600;
+  localparam int PASS_FLOOR = 2047 * 8;
+  localparam int DM_LATENCY_LIMIT = 6;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int READY_MARGIN = 48;
+
+  // stimulus and expected layouts, as tests/cases/generate.py writes them
+  localparam int TIMING_BASE = 'h0000;
+  localparam int TIMING_NAMES_BASE = 'h0040;
+  localparam int CONTEXT_NAMES_BASE = 'h0060;
+  localparam int SYMBOL_NAMES_BASE = 'h0080;
+  localparam int CONTEXT_BASE = 'h0100;
+  localparam int SYMBOL_BASE = 'h0200;
+  localparam int SAMPLE_BASE = 'h1000;
+  localparam int STIMULUS_WORDS = 'h5000;
+  localparam int IMAGE_NAMES_BASE = 'h0000;
+  localparam int ESTIMATE_NAMES_BASE = 'h0020;
+  localparam int ESTIMATE_BASE = 'h0100;
+  localparam int IMAGE_BASE = 'h1000;
+  localparam int EXPECTED_WORDS = 'h1000 + 16 * SLOT_CHIPS;
+
+  localparam int OP_CONTEXT = 1;
+  localparam int OP_CANCEL = 2;
+  localparam int OP_REESTIMATE = 3;
+  localparam int OP_TIMING = 4;
+
+  localparam int STS_DONE = 1;
+  localparam int STS_FENCED = 2;
+  localparam int STS_REFUSED = 3;
+  localparam int STS_ECHO = 4;
+  localparam int STS_ESTIMATES = 5;
+
+  localparam int RESET_FE = 1;
+  localparam int RESET_CORE = 2;
+  localparam int RESET_BOTH = 3;
+
+  localparam int FORMULA = -1;
+
+  logic        clk_core;
+  logic        clk_fe;
+  logic        rst_core_n;
+  logic        rst_fe_n;
+  logic        cmd_valid;
+  logic        cmd_ready;
+  logic [63:0] cmd_data;
+  logic        cmd_last;
+  logic        sts_valid;
+  logic        sts_ready;
+  logic [63:0] sts_data;
+  logic        sts_last;
+  logic        sym_valid;
+  logic        sym_ready;
+  logic [31:0] sym_data;
+  logic        sym_last;
+  logic        dm_req_valid;
+  logic        dm_req_ready;
+  logic [13:0] dm_req_addr;
+  logic        dm_rsp_valid;
+  logic [63:0] dm_rsp_data;
+  logic        fe_valid;
+  logic [31:0] fe_data;
+  logic        fe_slot_start;
+  logic        fe_subframe_start;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic        scan_fe_in;
+  logic        scan_fe_out;
+
+  krabi_rlic dut (
+    .clk_core(clk_core),
+    .clk_fe(clk_fe),
+    .rst_core_n(rst_core_n),
+    .rst_fe_n(rst_fe_n),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .cmd_last(cmd_last),
+    .sts_valid(sts_valid),
+    .sts_ready(sts_ready),
+    .sts_data(sts_data),
+    .sts_last(sts_last),
+    .sym_valid(sym_valid),
+    .sym_ready(sym_ready),
+    .sym_data(sym_data),
+    .sym_last(sym_last),
+    .dm_req_valid(dm_req_valid),
+    .dm_req_ready(dm_req_ready),
+    .dm_req_addr(dm_req_addr),
+    .dm_rsp_valid(dm_rsp_valid),
+    .dm_rsp_data(dm_rsp_data),
+    .fe_valid(fe_valid),
+    .fe_data(fe_data),
+    .fe_slot_start(fe_slot_start),
+    .fe_subframe_start(fe_subframe_start),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_fe_in(scan_fe_in),
+    .scan_fe_out(scan_fe_out)
+  );
+
+  string test_name;
+  int unsigned seed;
+  real core_period;
+  real fe_period;
+  real fe_fast_period;
+  real reset_min_ns;
+  bit failed;
+  longint cycle;
+  realtime core_edge_time;
+
+  logic [63:0] stimulus [STIMULUS_WORDS];
+  bit window_armed;
+  int core_reset_count;
+  int edges_since_release;
+  realtime core_assert_time;
+  longint release_cycle;
+  logic [63:0] expected [EXPECTED_WORDS];
+
+  // status link monitor
+
+  localparam int MAX_PACKETS = 4096;
+
+  logic [63:0] packet_word [MAX_PACKETS][17];
+  int packet_length [MAX_PACKETS];
+  longint packet_cycle [MAX_PACKETS];
+  bit packet_taken [MAX_PACKETS];
+  int packet_count;
+  logic [63:0] assembly [17];
+  int assembly_length;
+  bit sts_held;
+  logic [63:0] sts_held_data;
+  logic sts_held_last;
+  int sts_stall_percent;
+  bit tag_issued [256];
+
+  function automatic string describe_packet(input int index);
+    logic [63:0] word;
+    word = packet_word[index][0];
+    return $sformatf("type %0d tag %0d user %0d ring %0d word %016h (%0d words, cycle %0d)", word[63:60], word[59:52],
+                     word[51:46], word[45:43], word, packet_length[index], packet_cycle[index]);
+  endfunction
+
+  // reporting
+
+  string failure;
+
+  function automatic void fail_now(input string message);
+    if (!failed)
+      failure = message;
+    failed = 1'b1;
+  endfunction
+
+  // the failing thread stops here, and report_failure ends the run
+  task automatic fail(input string message);
+    fail_now(message);
+    wait (1'b0);
+  endtask
+
+  task automatic report_failure();
+    wait (failed);
+    $display("BENCH FAIL %s (at %0.3f ns, core cycle %0d)", failure, $realtime, cycle);
+    for (int i = packet_count > 8 ? packet_count - 8 : 0; i < packet_count; i++)
+      $display("  status packet %0d%s: %s", i, packet_taken[i] ? "" : " (not taken by a check)", describe_packet(i));
+    $finish;
+  endtask
+
+  bit quiet;
+
+  function automatic void note(input string message);
+    if (!failed && !quiet)
+      $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // clocks
+
+  task automatic run_core_clock();
+    forever begin
+      #(core_period / 2.0);
+      if (!clk_core) begin
+        cycle++;
+        core_edge_time = $realtime;
+      end
+      clk_core = ~clk_core;
+    end
+  endtask
+
+  task automatic run_fe_clock(input real phase);
+    #(phase);
+    forever begin
+      #(fe_period / 2.0);
+      clk_fe = ~clk_fe;
+    end
+  endtask
+
+  // Inputs change a quarter period after the rising edge and outputs are sampled on the falling edge, because a
+  // simulator may let a flop see an input that a resumed task assigns in the same time step as the edge.
+  task automatic drive_point();
+    @(posedge clk_core);
+    #(core_period / 4.0);
+  endtask
+
+  task automatic wait_core(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_fe(input int count);
+    repeat (count) @(posedge clk_fe);
+  endtask
+
+  // lookups in the generated files
+
+  function automatic int find_name(input int base, input int count, input logic [31:0] name, input string kind);
+    for (int i = 0; i < count; i++)
+      if (stimulus[base + i][63:32] == name)
+        return i;
+    fail_now($sformatf("the stimulus has no %s named '%s'", kind, name));
+    return 0;
+  endfunction
+
+  function automatic int context_entry(input logic [31:0] name);
+    return find_name(CONTEXT_NAMES_BASE, 32, name, "context");
+  endfunction
+
+  function automatic int context_user(input int entry);
+    return int'(stimulus[CONTEXT_NAMES_BASE + entry][5:0]);
+  endfunction
+
+  function automatic int context_subpacket(input int entry, input int ring);
+    return (int'(stimulus[CONTEXT_NAMES_BASE + entry][13:12]) + ring / 4) % 4;
+  endfunction
+
+  function automatic int timing_set(input logic [31:0] name);
+    return find_name(TIMING_NAMES_BASE, 16, name, "timing set");
+  endfunction
+
+  function automatic int image_base(input logic [31:0] name);
+    for (int i = 0; i < 16; i++)
+      if (expected[IMAGE_NAMES_BASE + i][63:32] == name)
+        return IMAGE_BASE + SLOT_CHIPS * i;
+    fail_now($sformatf("the expected results of test=%s have no image '%s'", test_name, name));
+    return 0;
+  endfunction
+
+  function automatic int estimate_base(input logic [31:0] name);
+    for (int i = 0; i < 16; i++)
+      if (expected[ESTIMATE_NAMES_BASE + i][63:32] == name)
+        return ESTIMATE_BASE + 16 * i;
+    fail_now($sformatf("the expected results of test=%s have no estimates '%s'", test_name, name));
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] formula_sample(input int tag, input int chip, input int phase);
+    logic [31:0] x;
+    x = 32'(tag) * 32'h9e3779b9 ^ 32'(chip) * 32'h85ebca6b ^ 32'(phase + 1) * 32'hc2b2ae35;
+    x = x ^ (x >> 16);
+    x = x * 32'h7feb352d;
+    x = x ^ (x >> 15);
+    x = x * 32'h846ca68b;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic logic [63:0] source_word(input int source, input int tag, input int chip);
+    if (source == FORMULA)
+      return {formula_sample(tag, chip, 1), formula_sample(tag, chip, 0)};
+    return stimulus[SAMPLE_BASE + SLOT_CHIPS * source + chip];
+  endfunction
+
+
+  function automatic int packet_words_for(input logic [3:0] kind);
+    case (kind)
+      4'd1, 4'd2, 4'd3, 4'd6: return 1;
+      4'd4: return 2;
+      4'd5: return 17;
+      default: return 0;
+    endcase
+  endfunction
+
+  bit sts_hold;
+
+  always @(negedge clk_core) begin
+    if (!rst_core_n || !window_armed) begin
+      assembly_length = 0;
+      sts_held = 1'b0;
+    end else begin
+      if (sts_held && !(sts_valid === 1'b1 && sts_data === sts_held_data && sts_last === sts_held_last))
+        fail_now($sformatf("sts_valid or sts_data changed before the transfer (held %016h, now valid %b data %016h)",
+                           sts_held_data, sts_valid, sts_data));
+      if (sts_valid && sts_ready) begin
+        if (assembly_length == 17)
+          fail_now("status packet longer than 17 words");
+        assembly[assembly_length] = sts_data;
+        assembly_length++;
+        if (sts_last) begin
+          if (packet_words_for(assembly[0][63:60]) != assembly_length)
+            fail_now($sformatf("status packet of type %0d has %0d words", assembly[0][63:60], assembly_length));
+          if (assembly[0][63:60] != 4'd6 && !(assembly[0][63:60] == 4'd3 && assembly[0][35:32] == 4'd6)
+              && !tag_issued[assembly[0][59:52]])
+            fail_now($sformatf("status packet for tag %0d, which no command carried: %016h", assembly[0][59:52],
+                               assembly[0]));
+          if (packet_count == MAX_PACKETS)
+            fail_now("too many status packets");
+          for (int i = 0; i < 17; i++)
+            packet_word[packet_count][i] = i < assembly_length ? assembly[i] : 64'd0;
+          packet_length[packet_count] = assembly_length;
+          packet_cycle[packet_count] = cycle + 1;
+          packet_taken[packet_count] = 1'b0;
+          packet_count++;
+          assembly_length = 0;
+        end
+      end
+      sts_held = sts_valid && !sts_ready;
+      sts_held_data = sts_data;
+      sts_held_last = sts_last;
+    end
+  end
+
+  task automatic run_sts_ready();
+    forever begin
+      drive_point();
+      sts_ready = !sts_hold && !(sts_stall_percent > 0 && $urandom_range(99) < sts_stall_percent);
+    end
+  endtask
+
+
+  localparam int MATCH_TAG = 0;
+  localparam int MATCH_INGRESS_RESET = 1;
+  localparam int MATCH_SYMBOL_REFUSAL = 2;
+
+  // status words from the symbol stage and the ingress carry no tag, so they are found by type
+  function automatic int find_packet(input int match, input int key, input int from);
+    for (int i = from; i < packet_count; i++) begin
+      logic [63:0] word;
+      word = packet_word[i][0];
+      if (packet_taken[i])
+        continue;
+      case (match)
+        MATCH_INGRESS_RESET:
+          if (word[63:60] == 4'd6)
+            return i;
+        MATCH_SYMBOL_REFUSAL:
+          if (word[63:60] == 4'd3 && word[35:32] == 4'd6 && int'(word[51:46]) == key)
+            return i;
+        default:
+          if (word[63:60] != 4'd6 && !(word[63:60] == 4'd3 && word[35:32] == 4'd6) && int'(word[59:52]) == key)
+            return i;
+      endcase
+    end
+    return -1;
+  endfunction
+
+  function automatic int packet_index_of(input int tag);
+    for (int i = 0; i < packet_count; i++)
+      if (packet_word[i][0][63:60] != 4'd6 && int'(packet_word[i][0][59:52]) == tag)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic wait_packet(input int kind, input int tag, input int timeout, input string what, output int index);
+    longint deadline;
+    int scanned;
+    deadline = cycle + timeout;
+    scanned = -1;
+    forever begin
+      if (packet_count != scanned) begin
+        scanned = packet_count;
+        index = find_packet(kind, tag, 0);
+        if (index >= 0) begin
+          packet_taken[index] = 1'b1;
+          return;
+        end
+      end
+      if (cycle > deadline)
+        fail($sformatf("no status packet for %s within %0d cycles", what, timeout));
+      @(posedge clk_core);
+    end
+  endtask
+
+
+  // demodulator port monitor; latency counts the cycles from the one in which a request is accepted to the one in
+  // which its response is valid
+
+  logic [63:0] dm_buffer [SLOT_CHIPS];
+  bit dm_filled [SLOT_CHIPS];
+  int dm_outstanding_addr [$];
+  longint dm_outstanding_cycle [$];
+  int dm_histogram [DM_LATENCY_LIMIT + 1];
+  int dm_max_latency;
+  int dm_stall_percent;
+
+  function automatic string latency_histogram();
+    string text;
+    text = "";
+    for (int i = 0; i <= DM_LATENCY_LIMIT; i++)
+      if (dm_histogram[i] > 0)
+        text = {text, $sformatf("%0d reads in %0d,", dm_histogram[i], i)};
+    return text;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (!rst_core_n || !window_armed) begin
+      dm_outstanding_addr.delete();
+      dm_outstanding_cycle.delete();
+    end else begin
+      if (dm_rsp_valid) begin
+        int latency;
+        int address;
+        if (dm_outstanding_addr.size() == 0)
+          fail_now("dm_rsp_valid with no request outstanding");
+        address = dm_outstanding_addr.pop_front();
+        latency = int'(cycle - dm_outstanding_cycle.pop_front());
+        if (latency > DM_LATENCY_LIMIT)
+          fail_now($sformatf("demodulator read of ring %0d chip %0d answered after %0d cycles", address >> 11,
+                             address & 2047, latency));
+        dm_histogram[latency]++;
+        if (latency > dm_max_latency)
+          dm_max_latency = latency;
+        dm_buffer[address & 2047] = dm_rsp_data;
+        dm_filled[address & 2047] = 1'b1;
+      end
+      if (dm_outstanding_addr.size() > 0 && cycle - dm_outstanding_cycle[0] >= DM_LATENCY_LIMIT)
+        fail_now($sformatf("demodulator read of ring %0d chip %0d not answered within %0d cycles",
+                           dm_outstanding_addr[0] >> 11, dm_outstanding_addr[0] & 2047, DM_LATENCY_LIMIT));
+      if (dm_req_valid && dm_req_ready) begin
+        dm_outstanding_addr.push_back(int'(dm_req_addr));
+        dm_outstanding_cycle.push_back(cycle);
+      end
+    end
+  end
+
+  // reset window: ports closed from the assertion of rst_core_n until two cycles after its release
+
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      edges_since_release = 0;
+    else if (edges_since_release < 1000)
+      edges_since_release++;
+
+  always @(negedge clk_core) begin
+    if (!rst_core_n) begin
+      if (window_armed && $realtime - core_assert_time > 0.2)
+        if (cmd_ready || sym_ready || dm_req_ready || sts_valid || dm_rsp_valid)
+          fail_now($sformatf("a port is open while rst_core_n is low (cmd_ready %b sym_ready %b dm_req_ready %b sts_valid %b dm_rsp_valid %b)",
+                             cmd_ready, sym_ready, dm_req_ready, sts_valid, dm_rsp_valid));
+    end else begin
+      if (window_armed && edges_since_release <= 1)
+        if (cmd_ready || sym_ready || dm_req_ready || sts_valid || dm_rsp_valid)
+          fail_now($sformatf("a port is open in cycle %0d after the release of rst_core_n (cmd_ready %b sym_ready %b dm_req_ready %b sts_valid %b dm_rsp_valid %b)",
+                             edges_since_release, cmd_ready, sym_ready, dm_req_ready, sts_valid, dm_rsp_valid));
+    end
+  end
+
+  function automatic bit near_core_edge(input realtime when);
+    real phase;
+    phase = when - core_edge_time;
+    phase = phase - core_period * $floor(phase / core_period);
+    return phase < 0.3 || core_period - phase < 0.3;
+  endfunction
+
+  // keeps an asynchronous reset edge away from a core clock edge, so that the cycle it falls in is unambiguous. The
+  // assertion also looks ahead to a release after the minimum length, so a minimum pulse is never lengthened.
+  task automatic clear_of_core_edge(input real length);
+    while (near_core_edge($realtime) || length > 0.0 && near_core_edge($realtime + length))
+      #(0.1);
+  endtask
+
+  task automatic assert_reset(input int kind);
+    if (kind & RESET_CORE) begin
+      clear_of_core_edge(reset_min_ns);
+      window_armed = 1'b1;
+      core_reset_count++;
+      core_assert_time = $realtime;
+      rst_core_n = 1'b0;
+    end
+    if (kind & RESET_FE)
+      rst_fe_n = 1'b0;
+  endtask
+
+  task automatic release_reset(input int kind);
+    if (kind & RESET_CORE)
+      clear_of_core_edge(0.0);
+    if (kind & RESET_CORE) begin
+      rst_core_n = 1'b1;
+      release_cycle = cycle;
+    end
+    if (kind & RESET_FE)
+      rst_fe_n = 1'b1;
+  endtask
+
+  task automatic pulse_reset(input int kind, input real length);
+    assert_reset(kind);
+    #(length);
+    release_reset(kind);
+  endtask
+
+  // command link driver
+
+  logic [63:0] cmd_words [64];
+  int cmd_gap_percent;
+  longint cmd_offer_cycle;
+  longint cmd_accept_cycle;
+  longint cmd_word_cycle [64];
+  longint tag_accept_cycle [256];
+  int next_tag;
+
+  function automatic int new_tag();
+    next_tag = next_tag % 255 + 1;
+    tag_issued[next_tag] = 1'b1;
+    return next_tag;
+  endfunction
+
+  function automatic logic [63:0] header(input int opcode, input int tag, input int user, input int ring,
+                                         input int subpacket, input int release_region);
+    return {4'(opcode), 8'(tag), 6'(user), 3'(ring), 2'(subpacket), 1'(release_region), 40'd0};
+  endfunction
+
+  bit cmd_lock;
+  bit cmd_request;
+  int cmd_request_length;
+  bit cmd_request_aborted;
+
+  task automatic cmd_send(input int length, output bit aborted);
+    wait (!cmd_lock);
+    cmd_lock = 1'b1;
+    cmd_request_length = length;
+    cmd_request = 1'b1;
+    wait (!cmd_request);
+    aborted = cmd_request_aborted;
+    cmd_lock = 1'b0;
+  endtask
+
+  task automatic run_cmd_server();
+    forever begin
+      wait (cmd_request);
+      cmd_send_body(cmd_request_length, cmd_request_aborted);
+      cmd_request = 1'b0;
+    end
+  endtask
+
+  task automatic cmd_send_body(input int length, output bit aborted);
+    int start_count;
+    start_count = core_reset_count;
+    aborted = 1'b0;
+    foreach (cmd_word_cycle[i])
+      cmd_word_cycle[i] = 0;
+    for (int i = 0; i < length; i++) begin
+      drive_point();
+      while (cmd_gap_percent > 0 && i > 0 && $urandom_range(99) < cmd_gap_percent) begin
+        cmd_valid = 1'b0;
+        drive_point();
+        if (core_reset_count != start_count) begin
+          aborted = 1'b1;
+          return;
+        end
+      end
+      cmd_valid = 1'b1;
+      cmd_data = cmd_words[i];
+      cmd_last = i == length - 1;
+      if (i == 0)
+        cmd_offer_cycle = cycle + 1;
+      forever begin
+        @(negedge clk_core);
+        if (core_reset_count != start_count) begin
+          drive_point();
+          cmd_valid = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+        if (cmd_ready === 1'b1 && rst_core_n === 1'b1)
+          break;
+      end
+      cmd_word_cycle[i] = cycle + 1;
+      if (i == 0) begin
+        cmd_accept_cycle = cycle + 1;
+        tag_accept_cycle[cmd_words[0][59:52]] = cycle + 1;
+      end
+    end
+    drive_point();
+    cmd_valid = 1'b0;
+    cmd_last = 1'b0;
+  endtask
+
+  task automatic cmd_packet(input int length);
+    bit aborted;
+    cmd_send(length, aborted);
+    if (aborted)
+      fail("command packet cut by a core reset that the test did not plan");
+  endtask
+
+  task automatic send_context_as(input int entry, input int user, output int tag);
+    tag = new_tag();
+    cmd_words[0] = header(OP_CONTEXT, tag, user, 0, 0, 0);
+    for (int i = 0; i < 8; i++)
+      cmd_words[1 + i] = stimulus[CONTEXT_BASE + 8 * entry + i];
+    cmd_packet(9);
+  endtask
+
+  task automatic send_context(input logic [31:0] name);
+    int entry;
+    int tag;
+    entry = context_entry(name);
+    send_context_as(entry, context_user(entry), tag);
+  endtask
+
+  task automatic send_cancel(input logic [31:0] name, input int ring, input bit release_region, output int tag);
+    int entry;
+    entry = context_entry(name);
+    tag = new_tag();
+    cmd_words[0] = header(OP_CANCEL, tag, context_user(entry), ring, context_subpacket(entry, ring), release_region);
+    cmd_packet(1);
+  endtask
+
+  task automatic send_reestimate(input logic [31:0] name, input int ring, output int tag);
+    int entry;
+    entry = context_entry(name);
+    tag = new_tag();
+    cmd_words[0] = header(OP_REESTIMATE, tag, context_user(entry), ring, 0, 0);
+    cmd_packet(1);
+  endtask
+
+  task automatic send_timing(input int ring, input logic [31:0] set_name, output int tag);
+    int set;
+    set = timing_set(set_name);
+    tag = new_tag();
+    cmd_words[0] = header(OP_TIMING, tag, 0, ring, 0, 0) | {32'd0, stimulus[TIMING_BASE + 2 * set][31:0]};
+    cmd_words[1] = stimulus[TIMING_BASE + 2 * set + 1];
+    cmd_packet(2);
+  endtask
+
+  // symbol stream driver; one packet at a time, from one thread
+
+  int sym_gap_percent;
+  longint sym_offer_cycle;
+  longint sym_accept_cycle;
+  longint sym_done_cycle;
+  bit sym_busy;
+  bit sym_waiting;
+
+  bit sym_lock;
+  bit sym_request;
+  int sym_request_entry;
+  int sym_request_user;
+  int sym_request_words;
+  bit sym_request_aborted;
+
+  task automatic sym_send(input int entry, input int user, input int data_words, output bit aborted);
+    wait (!sym_lock);
+    sym_lock = 1'b1;
+    sym_request_entry = entry;
+    sym_request_user = user;
+    sym_request_words = data_words;
+    sym_request = 1'b1;
+    wait (!sym_request);
+    aborted = sym_request_aborted;
+    sym_lock = 1'b0;
+  endtask
+
+  task automatic run_sym_server();
+    forever begin
+      wait (sym_request);
+      sym_send_body(sym_request_entry, sym_request_user, sym_request_words, sym_request_aborted);
+      sym_request = 1'b0;
+    end
+  endtask
+
+  task automatic sym_send_body(input int entry, input int user, input int data_words, output bit aborted);
+    int start_count;
+    int region;
+    start_count = core_reset_count;
+    region = SYMBOL_BASE + 128 * entry;
+    aborted = 1'b0;
+    sym_busy = 1'b1;
+    for (int i = 0; i <= data_words; i++) begin
+      logic [63:0] word;
+      drive_point();
+      while (sym_gap_percent > 0 && i > 0 && $urandom_range(99) < sym_gap_percent) begin
+        sym_valid = 1'b0;
+        drive_point();
+        if (core_reset_count != start_count) begin
+          aborted = 1'b1;
+          sym_busy = 1'b0;
+          return;
+        end
+      end
+      word = (i - 1) / 2 < 128 ? stimulus[region + (i - 1) / 2] : {formula_sample(entry, i, 0), formula_sample(entry, i, 1)};
+      sym_valid = 1'b1;
+      sym_data = i == 0 ? 32'(user) : ((i - 1) % 2 == 0 ? word[31:0] : word[63:32]);
+      sym_last = i == data_words;
+      if (i == 0) begin
+        sym_offer_cycle = cycle + 1;
+        sym_waiting = 1'b1;
+      end
+      forever begin
+        @(negedge clk_core);
+        if (core_reset_count != start_count) begin
+          drive_point();
+          sym_valid = 1'b0;
+          aborted = 1'b1;
+          sym_busy = 1'b0;
+          sym_waiting = 1'b0;
+          return;
+        end
+        if (sym_ready === 1'b1 && rst_core_n === 1'b1)
+          break;
+      end
+      if (i == 0) begin
+        sym_accept_cycle = cycle + 1;
+        sym_waiting = 1'b0;
+      end
+    end
+    drive_point();
+    sym_valid = 1'b0;
+    sym_last = 1'b0;
+    sym_done_cycle = cycle;
+    sym_busy = 1'b0;
+  endtask
+
+  task automatic send_symbols(input logic [31:0] name);
+    int entry;
+    bit aborted;
+    entry = find_name(SYMBOL_NAMES_BASE, 16, name, "symbol region");
+    sym_send(entry, int'(stimulus[SYMBOL_NAMES_BASE + entry][5:0]), 256, aborted);
+    if (aborted)
+      fail("symbol packet cut by a core reset that the test did not plan");
+    note($sformatf("symbols of user %0d (%s) written, header waited %0d cycles", stimulus[SYMBOL_NAMES_BASE + entry][5:0],
+                   name, sym_accept_cycle - sym_offer_cycle));
+  endtask
+
+  // demodulator driver
+
+  bit dm_lock;
+  bit dm_request;
+  int dm_request_ring;
+  int dm_request_first;
+  int dm_request_count;
+  bit dm_request_aborted;
+
+  task automatic dm_read(input int ring, input int first, input int count, output bit aborted);
+    wait (!dm_lock);
+    dm_lock = 1'b1;
+    dm_request_ring = ring;
+    dm_request_first = first;
+    dm_request_count = count;
+    dm_request = 1'b1;
+    wait (!dm_request);
+    aborted = dm_request_aborted;
+    dm_lock = 1'b0;
+  endtask
+
+  task automatic run_dm_server();
+    forever begin
+      wait (dm_request);
+      dm_read_body(dm_request_ring, dm_request_first, dm_request_count, dm_request_aborted);
+      dm_request = 1'b0;
+    end
+  endtask
+
+  task automatic dm_read_body(input int ring, input int first, input int count, output bit aborted);
+    int start_count;
+    longint deadline;
+    start_count = core_reset_count;
+    aborted = 1'b0;
+    for (int n = first; n < first + count; n++)
+      dm_filled[n] = 1'b0;
+    for (int n = first; n < first + count; n++) begin
+      drive_point();
+      while (dm_stall_percent > 0 && $urandom_range(99) < dm_stall_percent) begin
+        dm_req_valid = 1'b0;
+        drive_point();
+      end
+      dm_req_valid = 1'b1;
+      dm_req_addr = {3'(ring), 11'(n)};
+      forever begin
+        @(negedge clk_core);
+        if (core_reset_count != start_count) begin
+          drive_point();
+          dm_req_valid = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+        if (dm_req_ready === 1'b1 && rst_core_n === 1'b1)
+          break;
+      end
+    end
+    drive_point();
+    dm_req_valid = 1'b0;
+    deadline = cycle + DM_LATENCY_LIMIT + 2;
+    for (int n = first; n < first + count; n++)
+      while (!dm_filled[n]) begin
+        if (cycle > deadline)
+          fail($sformatf("demodulator read of ring %0d chip %0d lost", ring, n));
+        @(posedge clk_core);
+      end
+  endtask
+
+  task automatic read_ring(input int ring);
+    bit aborted;
+    dm_read(ring, 0, SLOT_CHIPS, aborted);
+    if (aborted)
+      fail("readback cut by a core reset that the test did not plan");
+  endtask
+
+  task automatic read_chips(input int ring, input int first, input int count);
+    bit aborted;
+    dm_read(ring, first, count, aborted);
+    if (aborted)
+      fail("readback cut by a core reset that the test did not plan");
+  endtask
+
+  // comparisons
+
+  function automatic string describe_word(input logic [63:0] wanted, input logic [63:0] seen);
+    for (int b = 0; b < 8; b++)
+      if (wanted[8*b +: 8] != seen[8*b +: 8])
+        return $sformatf("expected %016h, read %016h, first differing value phase %0d antenna %0d %s: %0d expected, %0d read",
+                         wanted, seen, b / 4, (b / 2) % 2, b % 2 ? "Q" : "I", $signed(wanted[8*b +: 8]),
+                         $signed(seen[8*b +: 8]));
+    return $sformatf("expected %016h, read %016h", wanted, seen);
+  endfunction
+
+  function automatic real rms_of_word(input logic [63:0] word);
+    real total;
+    total = 0.0;
+    for (int b = 0; b < 8; b++)
+      total += real'($signed(word[8*b +: 8])) ** 2;
+    return total;
+  endfunction
+
+  function automatic real buffer_rms();
+    real total;
+    total = 0.0;
+    for (int n = 0; n < SLOT_CHIPS; n++)
+      total += rms_of_word(dm_buffer[n]);
+    return $sqrt(total / (8.0 * SLOT_CHIPS));
+  endfunction
+
+  function automatic real stimulus_rms(input int slot);
+    real total;
+    total = 0.0;
+    for (int n = 0; n < SLOT_CHIPS; n++)
+      total += rms_of_word(stimulus[SAMPLE_BASE + SLOT_CHIPS * slot + n]);
+    return $sqrt(total / (8.0 * SLOT_CHIPS));
+  endfunction
+
+  task automatic check_image_body(input int ring, input logic [31:0] name);
+    int base;
+    base = image_base(name);
+    for (int n = 0; n < SLOT_CHIPS; n++)
+      if (dm_buffer[n] !== expected[base + n])
+        fail($sformatf("ring %0d chip %0d differs from model image '%s': %s", ring, n, name,
+                       describe_word(expected[base + n], dm_buffer[n])));
+    note($sformatf("check ring %0d against model image '%s': all 2048 chips equal (rms %0.2f, received slot rms %0.2f)",
+                   ring, name, buffer_rms(), stimulus_rms(ring)));
+  endtask
+
+  task automatic check_source_body(input int ring, input int source, input int tag, input int first, input int count,
+                              input string what);
+    for (int n = first; n < first + count; n++)
+      if (dm_buffer[n] !== source_word(source, tag, n))
+        fail($sformatf("ring %0d chip %0d differs from the %s: %s", ring, n, what,
+                       describe_word(source_word(source, tag, n), dm_buffer[n])));
+    note($sformatf("check ring %0d chips %0d to %0d against the %s: equal", ring, first, first + count - 1, what));
+  endtask
+
+  task automatic check_either_image_body(input int ring, input int slot, input logic [31:0] name);
+    int base;
+    int cancelled;
+    base = image_base(name);
+    cancelled = 0;
+    for (int n = 0; n < SLOT_CHIPS; n++) begin
+      if (dm_buffer[n] === expected[base + n] && dm_buffer[n] !== source_word(slot, 0, n))
+        cancelled++;
+      else if (dm_buffer[n] !== source_word(slot, 0, n))
+        fail($sformatf("ring %0d chip %0d is neither the received sample nor the model's residual '%s': %s", ring, n,
+                       name, describe_word(source_word(slot, 0, n), dm_buffer[n])));
+    end
+    note($sformatf("check ring %0d: every chip is the received sample or the model's residual '%s' (%0d residual)",
+                   ring, name, cancelled));
+  endtask
+
+  localparam int COMPARE_IMAGE = 0;
+  localparam int COMPARE_SOURCE = 1;
+  localparam int COMPARE_EITHER = 2;
+
+  bit compare_lock;
+  bit compare_request;
+  int compare_kind;
+  int compare_ring;
+  int compare_source;
+  int compare_tag;
+  int compare_first;
+  int compare_count;
+  logic [31:0] compare_name;
+  string compare_what;
+
+  task automatic run_compare_server();
+    forever begin
+      wait (compare_request);
+      case (compare_kind)
+        COMPARE_IMAGE: check_image_body(compare_ring, compare_name);
+        COMPARE_SOURCE: check_source_body(compare_ring, compare_source, compare_tag, compare_first, compare_count,
+                                          compare_what);
+        default: check_either_image_body(compare_ring, compare_source, compare_name);
+      endcase
+      compare_request = 1'b0;
+    end
+  endtask
+
+  task automatic compare(input int kind, input int ring, input int source, input int tag, input int first,
+                         input int count, input logic [31:0] name, input string what);
+    wait (!compare_lock);
+    compare_lock = 1'b1;
+    compare_kind = kind;
+    compare_ring = ring;
+    compare_source = source;
+    compare_tag = tag;
+    compare_first = first;
+    compare_count = count;
+    compare_name = name;
+    compare_what = what;
+    compare_request = 1'b1;
+    wait (!compare_request);
+    compare_lock = 1'b0;
+  endtask
+
+  task automatic check_image(input int ring, input logic [31:0] name);
+    compare(COMPARE_IMAGE, ring, 0, 0, 0, 0, name, "");
+  endtask
+
+  task automatic check_source(input int ring, input int source, input int tag, input int first, input int count,
+                              input string what);
+    compare(COMPARE_SOURCE, ring, source, tag, first, count, 0, what);
+  endtask
+
+  task automatic check_either_image(input int ring, input int slot, input logic [31:0] name);
+    compare(COMPARE_EITHER, ring, slot, 0, 0, 0, name, "");
+  endtask
+
+  // status expectations, served by one process
+
+  localparam int EXPECT_DONE = 0;
+  localparam int EXPECT_REFUSED = 1;
+  localparam int EXPECT_FENCED = 2;
+  localparam int EXPECT_ECHO = 3;
+  localparam int EXPECT_ESTIMATES = 4;
+  localparam int EXPECT_INGRESS_RESET = 5;
+  localparam int EXPECT_SYMBOL_REFUSAL = 6;
+  localparam int EXPECT_QUIET = 7;
+
+  bit expect_lock;
+  bit expect_request;
+  int expect_kind;
+  int expect_tag;
+  int expect_user;
+  int expect_ring;
+  int expect_value;
+  logic [31:0] expect_name;
+  string expect_what;
+  int longest_pass;
+
+  task automatic check_header(input int index, input int kind, input int user, input int ring, input string what);
+    logic [63:0] word;
+    word = packet_word[index][0];
+    if (int'(word[63:60]) != kind || int'(word[51:46]) != user || int'(word[45:43]) != ring)
+      fail($sformatf("%s: expected type %0d user %0d ring %0d, got %s", what, kind, user, ring, describe_packet(index)));
+  endtask
+
+  task automatic expect_body();
+    int index;
+    int cycles;
+    int base;
+    string what;
+    what = expect_what;
+    case (expect_kind)
+      EXPECT_DONE: begin
+        wait_packet(MATCH_TAG, expect_tag, 4 * PASS_LIMIT, what, index);
+        check_header(index, STS_DONE, expect_user, expect_ring, what);
+        cycles = int'(packet_word[index][0][15:0]);
+        if (cycles > PASS_LIMIT || cycles < PASS_FLOOR)
+          fail($sformatf("%s took %0d cycles, outside %0d to %0d", what, cycles, PASS_FLOOR, PASS_LIMIT));
+        if (longint'(cycles) > packet_cycle[index] - tag_accept_cycle[expect_tag])
+          fail($sformatf("%s reports %0d cycles but its command was accepted only %0d cycles before the status", what,
+                         cycles, packet_cycle[index] - tag_accept_cycle[expect_tag]));
+        if (cycles > longest_pass)
+          longest_pass = cycles;
+        note($sformatf("check %s done in %0d cycles", what, cycles));
+      end
+      EXPECT_REFUSED: begin
+        wait_packet(MATCH_TAG, expect_tag, 4 * PASS_LIMIT, what, index);
+        check_header(index, STS_REFUSED, expect_user, expect_ring, what);
+        if (int'(packet_word[index][0][35:32]) != expect_value)
+          fail($sformatf("%s: expected refusal reason %0d, got %s", what, expect_value, describe_packet(index)));
+        note($sformatf("check %s refused with reason %0d", what, expect_value));
+      end
+      EXPECT_FENCED: begin
+        wait_packet(MATCH_TAG, expect_tag, 4 * PASS_LIMIT, what, index);
+        check_header(index, STS_FENCED, expect_user, expect_ring, what);
+        if (packet_word[index][0][39] != expect_value[0])
+          fail($sformatf("%s: fenced word has bit 39 = %b", what, packet_word[index][0][39]));
+        note($sformatf("check %s fenced", what));
+      end
+      EXPECT_ECHO: begin
+        wait_packet(MATCH_TAG, expect_tag, 3 * 141667, what, index);
+        check_header(index, STS_ECHO, 0, expect_ring, what);
+        if (packet_word[index][0][31:0] !== stimulus[TIMING_BASE + 2 * expect_value][31:0]
+            || packet_word[index][1][41:0] !== stimulus[TIMING_BASE + 2 * expect_value + 1][41:0])
+          fail($sformatf("%s: echo %016h %016h, expected PQ and PI %08h and long code %011h", what,
+                         packet_word[index][0], packet_word[index][1], stimulus[TIMING_BASE + 2 * expect_value][31:0],
+                         stimulus[TIMING_BASE + 2 * expect_value + 1][41:0]));
+        note($sformatf("check %s echoed with the states sent", what));
+      end
+      EXPECT_ESTIMATES: begin
+        base = estimate_base(expect_name);
+        wait_packet(MATCH_TAG, expect_tag, 4 * PASS_LIMIT, what, index);
+        check_header(index, STS_ESTIMATES, expect_user, expect_ring, what);
+        for (int i = 0; i < 16; i++) begin
+          logic [63:0] seen;
+          logic [63:0] wanted;
+          seen = packet_word[index][1 + i];
+          wanted = expected[base + i];
+          if (seen[57:54] !== wanted[57:54] || seen[39:0] !== wanted[39:0])
+            fail($sformatf("%s word %0d (finger %0d antenna %0d half %0d): expected I %0d Q %0d, got %016h (I %0d Q %0d)",
+                           what, i, i / 4, (i / 2) % 2, i % 2, $signed(wanted[19:0]), $signed(wanted[39:20]), seen,
+                           $signed(seen[19:0]), $signed(seen[39:20])));
+        end
+        note($sformatf("check %s: 16 estimate words equal the model's '%s' (finger 0 antenna 0: I %0d Q %0d)", what,
+                       expect_name, $signed(expected[base][19:0]), $signed(expected[base][39:20])));
+      end
+      EXPECT_INGRESS_RESET: begin
+        wait_packet(MATCH_INGRESS_RESET, 0, 2000, $sformatf("the ingress reset word %s", what), index);
+        note($sformatf("check ingress reset word %s", what));
+      end
+      EXPECT_SYMBOL_REFUSAL: begin
+        wait_packet(MATCH_SYMBOL_REFUSAL, expect_user, 2000, what, index);
+        note($sformatf("check %s refused with reason 6 for user %0d", what, expect_user));
+      end
+      default: begin
+        for (int i = 0; i < packet_count; i++)
+          if (!packet_taken[i])
+            fail($sformatf("unexpected status packet %s: %s", what, describe_packet(i)));
+        note($sformatf("check no unexpected status packet %s: %0d packets, all accounted for", what, packet_count));
+      end
+    endcase
+  endtask
+
+  task automatic run_expect_server();
+    forever begin
+      wait (expect_request);
+      expect_body();
+      expect_request = 1'b0;
+    end
+  endtask
+
+  task automatic expect_status(input int kind, input int tag, input int user, input int ring, input int value,
+                               input logic [31:0] name, input string what);
+    wait (!expect_lock);
+    expect_lock = 1'b1;
+    expect_kind = kind;
+    expect_tag = tag;
+    expect_user = user;
+    expect_ring = ring;
+    expect_value = value;
+    expect_name = name;
+    expect_what = what;
+    expect_request = 1'b1;
+    wait (!expect_request);
+    expect_lock = 1'b0;
+  endtask
+
+  task automatic expect_done(input int tag, input logic [31:0] name, input int ring);
+    expect_status(EXPECT_DONE, tag, context_user(context_entry(name)), ring, 0, name,
+                  $sformatf("cancel tag %0d (%s, ring %0d)", tag, name, ring));
+  endtask
+
+  task automatic expect_refused(input int tag, input int user, input int ring, input int reason, input string what);
+    expect_status(EXPECT_REFUSED, tag, user, ring, reason, 0, what);
+  endtask
+
+  task automatic expect_refused_user(input int tag, input logic [31:0] name, input int ring, input int reason);
+    expect_status(EXPECT_REFUSED, tag, context_user(context_entry(name)), ring, reason, name,
+                  $sformatf("command tag %0d (%s, ring %0d)", tag, name, ring));
+  endtask
+
+  task automatic expect_fenced(input int tag, input logic [31:0] name, input int ring, input bit reestimate);
+    string kind;
+    kind = "cancel";
+    if (reestimate)
+      kind = "re-estimate";
+    expect_status(EXPECT_FENCED, tag, context_user(context_entry(name)), ring, int'(reestimate), name,
+                  $sformatf("%s tag %0d (%s, ring %0d)", kind, tag, name, ring));
+  endtask
+
+  task automatic expect_echo(input int tag, input int ring, input logic [31:0] set_name);
+    expect_status(EXPECT_ECHO, tag, 0, ring, timing_set(set_name), set_name,
+                  $sformatf("timing tag %0d (ring %0d, states '%s')", tag, ring, set_name));
+  endtask
+
+  task automatic expect_estimates(input int tag, input logic [31:0] name, input int ring, input logic [31:0] result);
+    expect_status(EXPECT_ESTIMATES, tag, context_user(context_entry(name)), ring, 0, result,
+                  $sformatf("re-estimate tag %0d (%s, ring %0d)", tag, name, ring));
+  endtask
+
+  task automatic expect_symbol_refusal(input int user, input string what);
+    expect_status(EXPECT_SYMBOL_REFUSAL, 0, user, 0, 0, 0, what);
+  endtask
+
+  task automatic expect_ingress_reset(input string what);
+    expect_status(EXPECT_INGRESS_RESET, 0, 0, 0, 0, 0, what);
+  endtask
+
+  task automatic expect_quiet(input string where);
+    expect_status(EXPECT_QUIET, 0, 0, 0, 0, 0, where);
+  endtask
+
+  // sample input driver
+
+  int fe_source_queue [$];
+  int fe_tag_queue [$];
+  int fe_samples_queue [$];
+  bit fe_subframe_queue [$];
+  int fe_pushed;
+  int fe_started;
+  int fe_finished;
+  int fe_sample;
+  int fe_gap_percent;
+  int fe_trigger_slot;
+  int fe_trigger_sample;
+  event fe_trigger;
+
+  function automatic int fe_push(input int source, input int tag, input bit subframe, input int samples);
+    fe_source_queue.push_back(source);
+    fe_tag_queue.push_back(tag);
+    fe_subframe_queue.push_back(subframe);
+    fe_samples_queue.push_back(samples);
+    fe_pushed++;
+    return fe_pushed - 1;
+  endfunction
+
+  task automatic run_fe_driver();
+    int source;
+    int tag;
+    int samples;
+    bit subframe;
+    bit active;
+    active = 1'b0;
+    forever begin
+      @(posedge clk_fe);
+      #(fe_period / 4.0);
+      if (!active && fe_source_queue.size() > 0) begin
+        source = fe_source_queue.pop_front();
+        tag = fe_tag_queue.pop_front();
+        subframe = fe_subframe_queue.pop_front();
+        samples = fe_samples_queue.pop_front();
+        fe_sample = 0;
+        active = 1'b1;
+      end
+      if (active && !(fe_gap_percent > 0 && $urandom_range(99) < fe_gap_percent)) begin
+        logic [63:0] word;
+        word = source_word(source, tag, (fe_sample / 2) % SLOT_CHIPS);
+        fe_valid = 1'b1;
+        fe_data = fe_sample % 2 ? word[63:32] : word[31:0];
+        fe_slot_start = fe_sample == 0;
+        fe_subframe_start = fe_sample == 0 && subframe;
+        if (fe_sample == 0)
+          fe_started++;
+        if (fe_started - 1 == fe_trigger_slot && fe_sample == fe_trigger_sample)
+          -> fe_trigger;
+        fe_sample++;
+        if (fe_sample == samples) begin
+          active = 1'b0;
+          fe_finished++;
+        end
+      end else begin
+        fe_valid = 1'b0;
+        fe_data = $urandom;
+        fe_slot_start = 1'($urandom_range(1));
+        fe_subframe_start = 1'($urandom_range(1));
+      end
+    end
+  endtask
+
+  // received slots 0 to 7 go to ring memories 0 to 7, a subframe starting at 0 and 4
+  function automatic int fe_push_slot(input int slot);
+    return fe_push(slot, 0, slot % 4 == 0, SLOT_SAMPLES);
+  endfunction
+
+  task automatic wait_started(input int slot_index);
+    longint deadline;
+    deadline = cycle + 400000;
+    while (fe_started <= slot_index) begin
+      if (cycle > deadline)
+        fail($sformatf("sample input never reached slot %0d", slot_index));
+      @(posedge clk_core);
+    end
+    wait_fe(1);
+    wait_core(READY_MARGIN);
+  endtask
+
+  task automatic wait_finished(input int slot_index);
+    longint deadline;
+    deadline = cycle + 400000;
+    while (fe_finished <= slot_index) begin
+      if (cycle > deadline)
+        fail($sformatf("sample input never finished slot %0d", slot_index));
+      @(posedge clk_core);
+    end
+    wait_fe(1);
+    wait_core(READY_MARGIN);
+  endtask
+
+  // bring-up
+
+  task automatic idle_inputs();
+    cmd_valid = 1'b0;
+    cmd_data = 64'd0;
+    cmd_last = 1'b0;
+    sts_ready = 1'b1;
+    sym_valid = 1'b0;
+    sym_data = 32'd0;
+    sym_last = 1'b0;
+    dm_req_valid = 1'b0;
+    dm_req_addr = 14'd0;
+    fe_valid = 1'b0;
+    fe_data = 32'd0;
+    fe_slot_start = 1'b0;
+    fe_subframe_start = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'd0;
+    scan_fe_in = 1'b0;
+  endtask
+
+  task automatic bring_up();
+    #(reset_min_ns + real'($urandom_range(100)));
+    release_reset(RESET_BOTH);
+    wait_core(3);
+    expect_ingress_reset("after the first reset");
+  endtask
+
+  task automatic start_subframe_zero(input int slots);
+    int tag;
+    send_timing(0, "sl0 ", tag);
+    for (int slot = 0; slot < slots; slot++)
+      void'(fe_push_slot(slot));
+    expect_echo(tag, 0, "sl0 ");
+  endtask
+
+  task automatic wait_ready(input int ring);
+    wait_started(ring + 1);
+  endtask
+
+  // test=workload
+
+  int workload_burst_tag;
+
+  task automatic workload_burst();
+    int index;
+    int base_pre;
+    int base_post;
+    int old_words;
+    int new_words;
+    wait_packet(MATCH_TAG, workload_burst_tag, 4 * PASS_LIMIT, "cancel A on ring 0", index);
+    packet_taken[index] = 1'b0;
+    wait_core(6000);
+    note("demodulator burst of 2048 reads on ring 0 while lane pass B owns it");
+    read_ring(0);
+    base_pre = image_base("wpre");
+    base_post = image_base("wpst");
+    old_words = 0;
+    new_words = 0;
+    for (int n = 0; n < SLOT_CHIPS; n++) begin
+      if (dm_buffer[n] === expected[base_post + n])
+        new_words++;
+      else if (dm_buffer[n] === expected[base_pre + n])
+        old_words++;
+      else
+        fail($sformatf("burst read of ring 0 chip %0d is neither the residual before nor after pass B: %s", n,
+                       describe_word(expected[base_pre + n], dm_buffer[n])));
+    end
+    note($sformatf("check burst: every chip is the residual before (%0d) or after (%0d) pass B, longest latency %0d",
+                   old_words, new_words, dm_max_latency));
+  endtask
+
+  task automatic workload_symbols();
+    send_symbols("A   ");
+    send_symbols("B   ");
+    send_symbols("C   ");
+    send_symbols("D   ");
+    send_symbols("E   ");
+    send_symbols("F   ");
+  endtask
+
+  task automatic test_workload();
+    int tags [24];
+    int tag;
+    bring_up();
+    fork
+      workload_symbols();
+    join_none
+    foreach (tags[i])
+      tags[i] = 0;
+    send_context("A   ");
+    send_context("B   ");
+    send_context("C   ");
+    send_context("D   ");
+    send_context("E   ");
+    send_context("F   ");
+    send_context("G   ");
+    send_context("H   ");
+    send_timing(0, "sl0 ", tag);
+    for (int slot = 0; slot < 8; slot++)
+      void'(fe_push_slot(slot));
+    void'(fe_push(FORMULA, 8, 1'b1, SLOT_SAMPLES));
+    void'(fe_push(FORMULA, 9, 1'b0, SLOT_SAMPLES));
+    expect_echo(tag, 0, "sl0 ");
+
+    wait_ready(1);
+    send_cancel("A   ", 0, 1'b0, tags[0]);
+    workload_burst_tag = tags[0];
+    fork
+      workload_burst();
+    join_none
+    send_cancel("B   ", 1, 1'b0, tags[1]);
+    send_cancel("B   ", 0, 1'b0, tags[2]);
+    send_cancel("A   ", 1, 1'b0, tags[3]);
+    send_cancel("C   ", 0, 1'b0, tags[4]);
+    send_cancel("D   ", 1, 1'b0, tags[5]);
+    send_cancel("D   ", 0, 1'b1, tags[6]);
+    send_cancel("C   ", 1, 1'b1, tags[7]);
+
+    wait_ready(3);
+    send_cancel("A   ", 2, 1'b0, tags[8]);
+    send_cancel("B   ", 3, 1'b0, tags[9]);
+    send_reestimate("G   ", 0, tags[10]);
+    send_reestimate("H   ", 1, tags[11]);
+    send_cancel("B   ", 2, 1'b1, tags[12]);
+    send_cancel("A   ", 3, 1'b1, tags[13]);
+    send_cancel("E   ", 2, 1'b0, tags[14]);
+    send_cancel("F   ", 3, 1'b0, tags[15]);
+    send_cancel("F   ", 2, 1'b1, tags[16]);
+    send_cancel("E   ", 3, 1'b1, tags[17]);
+
+    expect_done(tags[0], "A   ", 0);
+    expect_done(tags[1], "B   ", 1);
+    expect_done(tags[2], "B   ", 0);
+    expect_done(tags[3], "A   ", 1);
+    expect_done(tags[4], "C   ", 0);
+    expect_done(tags[5], "D   ", 1);
+    expect_done(tags[6], "D   ", 0);
+    expect_done(tags[7], "C   ", 1);
+    expect_estimates(tags[10], "G   ", 0, "G0  ");
+    expect_estimates(tags[11], "H   ", 1, "H1  ");
+    read_ring(0);
+    check_image(0, "w0  ");
+    read_ring(1);
+    check_image(1, "w1  ");
+
+    expect_done(tags[8], "A   ", 2);
+    expect_done(tags[9], "B   ", 3);
+    expect_done(tags[12], "B   ", 2);
+    expect_done(tags[13], "A   ", 3);
+    expect_done(tags[14], "E   ", 2);
+    expect_done(tags[15], "F   ", 3);
+    expect_done(tags[16], "F   ", 2);
+    expect_done(tags[17], "E   ", 3);
+    read_ring(2);
+    check_image(2, "w2  ");
+    read_ring(3);
+    check_image(3, "w3  ");
+
+    expect_quiet("in the workload");
+    note($sformatf("demodulator latency in cycles from acceptance: %s, longest %0d", latency_histogram(), dm_max_latency));
+    $display("FIGURE lane_slot_cycles %0d", longest_pass);
+    if (longest_pass > PASS_LIMIT)
+      fail($sformatf("longest pass %0d cycles exceeds %0d", longest_pass, PASS_LIMIT));
+    if (dm_max_latency > DM_LATENCY_LIMIT)
+      fail($sformatf("longest demodulator read %0d cycles exceeds %0d", dm_max_latency, DM_LATENCY_LIMIT));
+  endtask
+
+  // test=cancel
+
+  task automatic cancel_symbols();
+    send_symbols("A   ");
+    send_symbols("S   ");
+    send_symbols("C   ");
+    send_symbols("B   ");
+    send_symbols("D   ");
+  endtask
+
+  task automatic test_cancel();
+    int tags [8];
+    bring_up();
+    fork
+      cancel_symbols();
+    join_none
+    send_context("A   ");
+    send_context("B   ");
+    send_context("C   ");
+    send_context("D   ");
+    send_context("S   ");
+    start_subframe_zero(5);
+
+    wait_ready(0);
+    send_cancel("A   ", 0, 1'b0, tags[0]);
+    wait_ready(1);
+    send_cancel("A   ", 1, 1'b1, tags[1]);
+    wait_ready(2);
+    send_cancel("S   ", 2, 1'b1, tags[2]);
+    wait_ready(3);
+    send_cancel("B   ", 3, 1'b1, tags[3]);
+    send_cancel("C   ", 1, 1'b1, tags[4]);
+    send_cancel("D   ", 2, 1'b1, tags[5]);
+
+    expect_done(tags[0], "A   ", 0);
+    expect_done(tags[1], "A   ", 1);
+    expect_done(tags[2], "S   ", 2);
+    expect_done(tags[3], "B   ", 3);
+    expect_done(tags[4], "C   ", 1);
+    expect_done(tags[5], "D   ", 2);
+    for (int ring = 0; ring < 4; ring++) begin
+      read_ring(ring);
+      check_image(ring, {"c", 8'("0") + 8'(ring), "  "});
+    end
+    wait_finished(4);
+    read_ring(4);
+    check_source(4, 4, 0, 0, SLOT_CHIPS, "received slot 4 (no pass ran on it)");
+    expect_quiet("after the cancels");
+  endtask
+
+  // test=order
+
+  longint order_f_done;
+  longint order_a_accept;
+
+  task automatic order_symbols();
+    send_symbols("C   ");
+    send_symbols("D   ");
+    send_symbols("E   ");
+    send_symbols("B   ");
+    send_symbols("F   ");
+    order_f_done = sym_done_cycle;
+    send_symbols("A   ");
+    order_a_accept = sym_accept_cycle;
+  endtask
+
+  task automatic test_order();
+    int tags [12];
+    bring_up();
+    order_f_done = 0;
+    order_a_accept = 0;
+    fork
+      order_symbols();
+    join_none
+    send_context("C   ");
+    send_context("D   ");
+    send_context("A   ");
+    start_subframe_zero(5);
+    wait_ready(3);
+
+    note("R1: context E, cancel E ring 0, context E again, cancel E ring 1, with both lanes busy");
+    send_cancel("C   ", 2, 1'b0, tags[0]);
+    send_cancel("D   ", 3, 1'b0, tags[1]);
+    send_context("E   ");
+    send_cancel("E   ", 0, 1'b0, tags[2]);
+    send_context("Eb  ");
+    if (cmd_word_cycle[2] < tag_accept_cycle[tags[0]] + PASS_FLOOR)
+      fail($sformatf("word 2 of the second context write of user E transferred in cycle %0d, %0d cycles after the cancel that took the first lane (cycle %0d), so the input buffer took more than the held header and one word before the cancel of E on ring 0 (tag %0d) could have a lane and load its context",
+                     cmd_word_cycle[2], cmd_word_cycle[2] - tag_accept_cycle[tags[0]], tag_accept_cycle[tags[0]], tags[2]));
+    note($sformatf("check second context write of user E held %0d cycles after its header (cycle %0d), until the cancel of ring 0 had a lane",
+                   cmd_word_cycle[2] - cmd_word_cycle[0], cmd_word_cycle[0]));
+    send_cancel("E   ", 1, 1'b1, tags[3]);
+
+    note("S1: a cancel of user F before F's symbols, then a context write for F, with all four regions taken");
+    send_cancel("F   ", 2, 1'b0, tags[4]);
+    send_context("F   ");
+    if (cmd_word_cycle[2] < tag_accept_cycle[tags[0]] + PASS_FLOOR)
+      fail($sformatf("word 2 of the context write of user F transferred in cycle %0d, %0d cycles after the lanes started, before F's earlier cancel (tag %0d) could end",
+                     cmd_word_cycle[2], cmd_word_cycle[2] - tag_accept_cycle[tags[0]], tags[4]));
+    note($sformatf("check context write of user F held %0d cycles after its header until its refused cancel ended: the command link does not deadlock",
+                   cmd_word_cycle[2] - cmd_word_cycle[0]));
+    expect_refused_user(tags[4], "F   ", 2, 2);
+    while (order_f_done == 0)
+      @(posedge clk_core);
+    note("check symbols of user F taken once the release bit of E's last cancel freed a region");
+    send_cancel("F   ", 3, 1'b1, tags[5]);
+
+    note("release bit: user A's symbol header waits until a cancel with the release bit ends");
+    expect_done(tags[0], "C   ", 2);
+    expect_done(tags[1], "D   ", 3);
+    wait_core(200);
+    if (!sym_waiting || order_a_accept != 0)
+      fail("symbol header of user A accepted although cancels without the release bit were the only ones to end");
+    note("check symbol header of user A still waits after two cancels without the release bit ended");
+    send_cancel("B   ", 6, 1'b1, tags[6]);
+    expect_refused_user(tags[6], "B   ", 6, 1);
+    while (order_a_accept == 0)
+      @(posedge clk_core);
+    if (order_a_accept < tag_accept_cycle[tags[6]])
+      fail("symbol header of user A accepted before the releasing cancel was sent");
+    note($sformatf("check symbol header of user A accepted %0d cycles after the refused cancel that released B's region",
+                   order_a_accept - tag_accept_cycle[tags[6]]));
+    wait (!sym_busy);
+    send_cancel("A   ", 0, 1'b1, tags[7]);
+
+    expect_done(tags[2], "E   ", 0);
+    expect_done(tags[3], "E   ", 1);
+    expect_done(tags[5], "F   ", 3);
+    expect_done(tags[7], "A   ", 0);
+    for (int ring = 0; ring < 4; ring++) begin
+      read_ring(ring);
+      check_image(ring, {"o", 8'("0") + 8'(ring), "  "});
+    end
+    expect_quiet("after the ordered passes");
+  endtask
+
+  // test=timing
+
+  task automatic test_timing();
+    int tags [16];
+    int descriptor;
+    int base;
+    int differing;
+    real wrong_rms;
+    bring_up();
+    fork
+      send_symbols("A   ");
+    join_none
+    send_context("A   ");
+
+    note("S6: timing commands for a memory other than the next to fill");
+    send_timing(3, "sl0 ", tags[0]);
+    expect_refused(tags[0], 0, 3, 4, "timing for ring 3 after an ingress reset");
+    send_timing(0, "junk", tags[1]);
+    send_timing(0, "sl0 ", tags[2]);
+    descriptor = fe_push_slot(0);
+    expect_echo(tags[2], 0, "sl0 ");
+    send_timing(0, "sl0 ", tags[3]);
+    expect_refused(tags[3], 0, 0, 4, "timing for ring 0 after its slot started");
+    send_timing(2, "sl2 ", tags[4]);
+    expect_refused(tags[4], 0, 2, 4, "timing for ring 2 while ring 0 fills");
+    send_timing(1, "sl1 ", tags[5]);
+    descriptor = fe_push_slot(1);
+    expect_echo(tags[5], 1, "sl1 ");
+    wait_ready(0);
+    send_cancel("A   ", 0, 1'b0, tags[9]);
+
+    note("R3: a wrong long-code state loaded for ring 2, then the right one for ring 3");
+    send_timing(2, "bad2", tags[6]);
+    descriptor = fe_push_slot(2);
+    expect_echo(tags[6], 2, "bad2");
+    wait_ready(1);
+    send_cancel("A   ", 1, 1'b0, tags[10]);
+    send_timing(3, "sl3 ", tags[7]);
+    descriptor = fe_push_slot(3);
+    expect_echo(tags[7], 3, "sl3 ");
+    wait_ready(2);
+    send_cancel("A   ", 2, 1'b0, tags[11]);
+    send_timing(4, "sl4 ", tags[8]);
+    descriptor = fe_push_slot(4);
+    expect_echo(tags[8], 4, "sl4 ");
+    wait_ready(3);
+    send_cancel("A   ", 3, 1'b1, tags[12]);
+    expect_done(tags[9], "A   ", 0);
+    expect_done(tags[10], "A   ", 1);
+    expect_done(tags[11], "A   ", 2);
+    expect_done(tags[12], "A   ", 3);
+    for (int ring = 0; ring < 4; ring++) begin
+      read_ring(ring);
+      check_image(ring, {"t", 8'("0") + 8'(ring), "  "});
+      if (ring == 2) begin
+        base = image_base("t2ok");
+        differing = 0;
+        for (int n = 0; n < SLOT_CHIPS; n++)
+          if (dm_buffer[n] !== expected[base + n])
+            differing++;
+        wrong_rms = buffer_rms();
+        for (int n = 0; n < SLOT_CHIPS; n++)
+          dm_buffer[n] = expected[base + n];
+        if (differing == 0)
+          fail("the residual with the wrong long-code state equals the residual with the right one");
+        note($sformatf("check residual of ring 2 with the wrong state differs from the model's correct residual in %0d chips (rms %0.2f against %0.2f)",
+                       differing, wrong_rms, buffer_rms()));
+      end
+    end
+
+    note("a waiting timing command is refused when the next slot starts elsewhere");
+    wait_finished(4);
+    send_timing(5, "sl5 ", tags[13]);
+    descriptor = fe_push(FORMULA, 50, 1'b1, 32);
+    expect_refused(tags[13], 0, 5, 4, "timing for ring 5 when the next slot started in ring 0");
+
+    note("slots that were interrupted or started with invalid code states never become ready");
+    descriptor = fe_push(FORMULA, 51, 1'b0, SLOT_SAMPLES);
+    descriptor = fe_push(FORMULA, 52, 1'b0, 32);
+    wait_started(descriptor);
+    send_cancel("A   ", 0, 1'b0, tags[14]);
+    expect_refused_user(tags[14], "A   ", 0, 1);
+    send_cancel("A   ", 1, 1'b0, tags[15]);
+    expect_refused_user(tags[15], "A   ", 1, 1);
+    wait_core(100);
+    if (find_packet(MATCH_TAG, tags[1], 0) >= 0)
+      fail("the replaced timing command produced a status word");
+    note("check the replaced timing command produced no status word");
+    expect_quiet("after the timing commands");
+  endtask
+
+  // test=fence
+
+  task automatic test_fence();
+    int tags [8];
+    int descriptor;
+    bring_up();
+    fork
+      begin
+        send_symbols("A   ");
+        send_symbols("B   ");
+        send_symbols("E   ");
+      end
+    join_none
+    send_context("A   ");
+    send_context("B   ");
+    send_context("C   ");
+    send_context("E   ");
+    start_subframe_zero(2);
+    descriptor = fe_push(FORMULA, 60, 1'b0, 128);
+    wait_started(descriptor);
+
+    note("S4: two cancels and a re-estimate name ring 0, one running, when the ring returns to it");
+    send_cancel("A   ", 0, 1'b0, tags[0]);
+    send_cancel("B   ", 0, 1'b0, tags[1]);
+    send_reestimate("C   ", 0, tags[2]);
+    send_reestimate("A   ", 1, tags[3]);
+    send_cancel("E   ", 1, 1'b0, tags[4]);
+    wait_core(200);
+    for (int slot = 3; slot < 8; slot++)
+      descriptor = fe_push(FORMULA, 60 + slot, slot == 4, 128);
+    descriptor = fe_push(FORMULA, 68, 1'b1, 1000);
+    descriptor = fe_push(FORMULA, 69, 1'b0, SLOT_SAMPLES);
+    expect_fenced(tags[0], "A   ", 0, 1'b0);
+    expect_fenced(tags[1], "B   ", 0, 1'b0);
+    expect_fenced(tags[2], "C   ", 0, 1'b1);
+    expect_fenced(tags[3], "A   ", 1, 1'b1);
+    expect_fenced(tags[4], "E   ", 1, 1'b0);
+    if (packet_index_of(tags[1]) > packet_index_of(tags[2]))
+      fail("queued passes of ring 0 not fenced in queue order");
+    note("check queued passes of ring 0 fenced in queue order");
+    send_cancel("A   ", 0, 1'b0, tags[5]);
+    expect_refused_user(tags[5], "A   ", 0, 1);
+
+    note("no write of a fenced pass reaches the memory");
+    wait_finished(descriptor);
+    while (cycle < tag_accept_cycle[tags[0]] + PASS_LIMIT + 200)
+      @(posedge clk_core);
+    read_ring(0);
+    check_source(0, FORMULA, 68, 0, 500, "samples of the slot that returned to ring 0");
+    check_source(0, 0, 0, 500, SLOT_CHIPS - 500, "received slot 0, which the fenced pass had not reached");
+    read_ring(1);
+    check_source(1, FORMULA, 69, 0, SLOT_CHIPS, "samples of the slot that returned to ring 1");
+    expect_quiet("after the fences");
+  endtask
+
+  // test=reestimate
+
+  task automatic test_reestimate();
+    int tags [8];
+    bring_up();
+    fork
+      send_symbols("A   ");
+    join_none
+    send_context("A   ");
+    send_context("B   ");
+    send_context("G   ");
+    send_context("H   ");
+    start_subframe_zero(5);
+    wait_ready(0);
+    send_reestimate("G   ", 0, tags[0]);
+    wait_ready(1);
+    send_reestimate("H   ", 1, tags[1]);
+    wait_ready(2);
+    send_cancel("A   ", 2, 1'b1, tags[2]);
+    wait_ready(3);
+    send_reestimate("B   ", 3, tags[3]);
+    send_reestimate("A   ", 2, tags[4]);
+    send_reestimate("G   ", 2, tags[5]);
+    expect_estimates(tags[0], "G   ", 0, "G0  ");
+    expect_estimates(tags[1], "H   ", 1, "H1  ");
+    expect_done(tags[2], "A   ", 2);
+    expect_estimates(tags[3], "B   ", 3, "B3  ");
+    expect_estimates(tags[4], "A   ", 2, "A2  ");
+    expect_estimates(tags[5], "G   ", 2, "G2  ");
+    read_ring(2);
+    check_image(2, "e2  ");
+    expect_quiet("after the re-estimates");
+  endtask
+
+  // reset sweep over the phases of one sample's transfer between the clocks
+
+  logic [63:0] shadow [5][64];
+  bit held_read_done;
+
+  task automatic shadow_read(input int ring);
+    read_chips(ring, 0, 64);
+    for (int n = 0; n < 64; n++)
+      shadow[ring][n] = dm_buffer[n];
+  endtask
+
+  task automatic check_shadow(input int ring, input int first, input string what);
+    for (int n = first; n < 64; n++)
+      if (dm_buffer[n] !== shadow[ring][n])
+        fail($sformatf("%s: ring %0d chip %0d was written (%s)", what, ring, n,
+                       describe_word(shadow[ring][n], dm_buffer[n])));
+  endtask
+
+  task automatic held_read(input int ring, input int chip);
+    bit aborted;
+    held_read_done = 1'b0;
+    dm_read(ring, chip, 1, aborted);
+    held_read_done = !aborted;
+  endtask
+
+  // Each point puts a short slot in ring 1, then interrupts the next slot with a reset at a set delay after one of its
+  // samples reached the ingress. On even points that slot is an ordinary one in ring 2, cut in mid-slot. On odd points
+  // it starts a subframe in ring 4 and the reset meets its first sample, so that a stale FIFO entry would restart the
+  // ring. A dropped slot and a subframe start follow, which must land in ring 0.
+  task automatic reset_sweep(input int kind, input int points);
+    int descriptor;
+    int unsure_first;
+    int unsure_last;
+    int tag_base;
+    int trigger_chip;
+    int interrupted;
+    bit at_subframe;
+    real offset;
+    real step;
+    string kind_name;
+    string what;
+    kind_name = kind == RESET_FE ? "front-end" : (kind == RESET_CORE ? "core" : "both");
+    fe_period = FE_PERIOD_NS;
+    fe_gap_percent = 0;
+    wait_fe(4);
+    pulse_reset(kind, reset_min_ns);
+    expect_ingress_reset($sformatf("before the %s reset sweep", kind_name));
+    descriptor = fe_push(FORMULA, 999 + 100 * kind, 1'b1, 8);
+    wait_finished(descriptor);
+    for (int ring = 0; ring < 5; ring++)
+      shadow_read(ring);
+    step = 2.0 * (FE_PERIOD_NS + 6.0 * core_period) / real'(points);
+    for (int point = 0; point < points; point++) begin
+      quiet = 1'b1;
+      at_subframe = point % 2;
+      offset = 0.3 + step * real'(point / 2);
+      tag_base = 1000 + 4 * point + 400 * kind;
+      trigger_chip = at_subframe ? 0 : 8 + point % 5;
+      fe_trigger_sample = at_subframe ? 0 : 2 * trigger_chip + (point / 2) % 2;
+      interrupted = at_subframe ? 4 : 2;
+      what = $sformatf("%s reset %0.1f ns after sample %0d of the %s in ring %0d reached the ingress", kind_name, offset,
+                       fe_trigger_sample, at_subframe ? "subframe" : "slot", interrupted);
+
+      descriptor = fe_push(FORMULA, tag_base, 1'b0, 8);
+      descriptor = fe_push(FORMULA, tag_base + 1, at_subframe, 64);
+      fe_trigger_slot = descriptor;
+      @(fe_trigger);
+      @(posedge clk_fe);
+      #(offset);
+      assert_reset(kind);
+      core_assert_time = $realtime;
+      if (kind & RESET_CORE) begin
+        @(posedge clk_core);
+        #(1.0);
+        fork
+          held_read(3, 5);
+        join_none
+      end
+      #(core_assert_time + reset_min_ns - $realtime);
+      release_reset(kind);
+
+      descriptor = fe_push(FORMULA, tag_base + 2, 1'b0, 16);
+      descriptor = fe_push(FORMULA, tag_base + 3, 1'b1, 8);
+      wait_finished(descriptor);
+      expect_ingress_reset(what);
+      if (kind & RESET_CORE) begin
+        while (!held_read_done)
+          @(posedge clk_core);
+        if (dm_buffer[5] !== shadow[3][5])
+          fail($sformatf("%s: read of ring 3 chip 5 held through the reset returned %016h, expected %016h", what,
+                         dm_buffer[5], shadow[3][5]));
+      end
+
+      read_chips(0, 0, 64);
+      check_source(0, FORMULA, tag_base + 3, 0, 4, $sformatf("subframe sent after the %s", what));
+      check_shadow(0, 4, what);
+      for (int n = 0; n < 4; n++)
+        shadow[0][n] = dm_buffer[n];
+
+      // the last chips of ring 1's slot may still be in flight when a reset meets the next slot's first sample
+      read_chips(1, 0, 64);
+      check_source(1, FORMULA, tag_base, 0, at_subframe ? 2 : 4, $sformatf("slot sent before the %s", what));
+      for (int n = 2; n < 4; n++)
+        if (dm_buffer[n] !== source_word(FORMULA, tag_base, n) && dm_buffer[n] !== shadow[1][n])
+          fail($sformatf("%s: ring 1 chip %0d near the reset holds a stale or mixed word %016h", what, n, dm_buffer[n]));
+      check_shadow(1, 4, what);
+      for (int n = 0; n < 4; n++)
+        shadow[1][n] = dm_buffer[n];
+
+      read_chips(interrupted, 0, 64);
+      unsure_first = trigger_chip - 5;
+      unsure_last = trigger_chip + 1;
+      for (int n = 0; n < 64; n++) begin
+        if (n < unsure_first && dm_buffer[n] !== source_word(FORMULA, tag_base + 1, n))
+          fail($sformatf("%s: ring %0d chip %0d, sent long before the reset, was not written: %s", what, interrupted, n,
+                         describe_word(source_word(FORMULA, tag_base + 1, n), dm_buffer[n])));
+        if (n >= unsure_first && n <= unsure_last && dm_buffer[n] !== source_word(FORMULA, tag_base + 1, n)
+            && dm_buffer[n] !== shadow[interrupted][n])
+          fail($sformatf("%s: ring %0d chip %0d near the reset holds a stale or mixed word %016h", what, interrupted,
+                         n, dm_buffer[n]));
+        if (n > unsure_last && dm_buffer[n] !== shadow[interrupted][n])
+          fail($sformatf("%s: ring %0d chip %0d, sent after the reset, was written: %s", what, interrupted, n,
+                         describe_word(shadow[interrupted][n], dm_buffer[n])));
+        shadow[interrupted][n] = dm_buffer[n];
+      end
+      for (int ring = 2; ring < 5; ring++)
+        if (ring != interrupted) begin
+          read_chips(ring, 0, 64);
+          check_shadow(ring, 0, what);
+        end
+      quiet = 1'b0;
+      note($sformatf("check %s: ingress reset word, ring 0 holds the new subframe from chip 0, ring 1 its slot, ring %0d no word sent after the reset, the other rings unchanged",
+                     what, interrupted));
+    end
+    note($sformatf("check %0d %s resets of %0.1f ns swept over %0.1f ns of a sample's transfer in mid-slot and at a subframe start: no stale word, the subframe after each in ring 0",
+                   points, kind_name, reset_min_ns, step * real'(points / 2)));
+  endtask
+
+  // test=reset_fe
+
+  logic [63:0] baseline [2][SLOT_CHIPS];
+  bit background_done;
+
+  task automatic background_read(input int ring, input int slot);
+    background_done = 1'b0;
+    read_ring(ring);
+    check_source(ring, slot, 0, 0, SLOT_CHIPS, $sformatf("received slot %0d, read while the front end was reset", slot));
+    background_done = 1'b1;
+  endtask
+
+  task automatic test_reset_fe();
+    int tags [12];
+    int descriptor;
+    int written;
+    bring_up();
+    for (int ring = 4; ring < 6; ring++) begin
+      read_ring(ring);
+      for (int n = 0; n < SLOT_CHIPS; n++)
+        baseline[ring - 4][n] = dm_buffer[n];
+    end
+    fork
+      begin
+        send_symbols("A   ");
+        send_symbols("B   ");
+        send_symbols("C   ");
+        send_symbols("D   ");
+      end
+    join_none
+    send_context("A   ");
+    send_context("B   ");
+    send_context("C   ");
+    send_context("D   ");
+    start_subframe_zero(5);
+    wait_ready(3);
+
+    note("S2: rst_fe_n alone while both lanes work and the demodulator reads");
+    send_cancel("A   ", 1, 1'b1, tags[0]);
+    send_cancel("B   ", 2, 1'b1, tags[1]);
+    wait_core(2000);
+    fork
+      background_read(0, 0);
+    join_none
+    wait_core(300);
+    if (fe_started != 5)
+      fail("slot 4 is not arriving when rst_fe_n is to be asserted");
+    #(real'($urandom_range(1000)) / 100.0);
+    written = fe_sample / 2;
+    pulse_reset(RESET_FE, reset_min_ns);
+    expect_ingress_reset("after rst_fe_n in mid-traffic");
+    while (!background_done)
+      @(posedge clk_core);
+    expect_done(tags[0], "A   ", 1);
+    expect_done(tags[1], "B   ", 2);
+    send_cancel("C   ", 4, 1'b0, tags[2]);
+    expect_refused_user(tags[2], "C   ", 4, 1);
+
+    note("S5: ready slots keep their stored code states after rst_fe_n");
+    send_cancel("C   ", 3, 1'b0, tags[3]);
+    send_cancel("C   ", 0, 1'b1, tags[4]);
+    expect_done(tags[3], "C   ", 3);
+    expect_done(tags[4], "C   ", 0);
+    for (int ring = 0; ring < 4; ring++) begin
+      read_ring(ring);
+      check_image(ring, {"f", 8'("0") + 8'(ring), "  "});
+    end
+    read_ring(4);
+    for (int n = 0; n < SLOT_CHIPS; n++) begin
+      if (n < written - 8 && dm_buffer[n] !== source_word(4, 0, n))
+        fail($sformatf("ring 4 chip %0d, sent before rst_fe_n, was not written", n));
+      if (n >= written - 8 && n <= written + 1 && dm_buffer[n] !== source_word(4, 0, n) && dm_buffer[n] !== baseline[0][n])
+        fail($sformatf("ring 4 chip %0d near rst_fe_n holds a stale word %016h", n, dm_buffer[n]));
+      if (n > written + 1 && dm_buffer[n] !== baseline[0][n])
+        fail($sformatf("ring 4 chip %0d, sent after rst_fe_n, was written: %s", n, describe_word(baseline[0][n], dm_buffer[n])));
+    end
+    note($sformatf("check ring 4: chips sent before rst_fe_n written (about %0d), none after it", written));
+    wait_finished(4);
+
+    note("a timing command sent while rst_fe_n is asserted");
+    assert_reset(RESET_FE);
+    wait_core(4);
+    send_timing(0, "sl0 ", tags[5]);
+    expect_refused(tags[5], 0, 0, 4, "timing sent during rst_fe_n");
+    #(500.0);
+    release_reset(RESET_FE);
+    expect_ingress_reset("after a long rst_fe_n");
+
+    note("S5 and R4: after rst_fe_n nothing is written before a subframe start, which lands in ring 0, and no slot is ready before a timing command");
+    descriptor = fe_push(FORMULA, 70, 1'b0, 128);
+    descriptor = fe_push_slot(0);
+    wait_started(descriptor);
+    send_timing(1, "sl1 ", tags[6]);
+    descriptor = fe_push_slot(1);
+    expect_echo(tags[6], 1, "sl1 ");
+    descriptor = fe_push(FORMULA, 71, 1'b0, 64);
+    wait_started(descriptor);
+    send_cancel("D   ", 0, 1'b0, tags[7]);
+    expect_refused_user(tags[7], "D   ", 0, 1);
+    send_cancel("D   ", 1, 1'b1, tags[8]);
+    read_ring(0);
+    check_source(0, 0, 0, 0, SLOT_CHIPS, "received slot 0 sent after rst_fe_n");
+    read_ring(5);
+    for (int n = 0; n < SLOT_CHIPS; n++)
+      if (dm_buffer[n] !== baseline[1][n])
+        fail($sformatf("ring 5 chip %0d was written by a dropped slot", n));
+    note("check ring 5 unchanged: the slot sent before the subframe start was dropped");
+    expect_done(tags[8], "D   ", 1);
+    read_ring(1);
+    check_image(1, "f1D ");
+    expect_quiet("after rst_fe_n");
+
+    note("R4: rst_fe_n at its minimum length across one sample's transfer");
+    reset_sweep(RESET_FE, 40);
+    expect_quiet("after the front-end reset sweep");
+  endtask
+
+  // test=reset_core
+
+  bit held_command_done;
+  bit held_symbols_done;
+
+  task automatic core_reset_traffic();
+    bit aborted;
+    int tag;
+    fork
+      begin
+        bit symbols_aborted;
+        sym_gap_percent = 100;
+        sym_send(find_name(SYMBOL_NAMES_BASE, 16, "D   ", "symbol region"), context_user(context_entry("D   ")), 256,
+                 symbols_aborted);
+        sym_gap_percent = 0;
+        if (!symbols_aborted)
+          fail("the symbol packet meant to be cut by rst_core_n finished first");
+      end
+      begin
+        bit read_aborted;
+        dm_read(0, 0, SLOT_CHIPS, read_aborted);
+        if (!read_aborted)
+          fail("the demodulator reads meant to be cut by rst_core_n finished first");
+      end
+    join_none
+    send_context_as(context_entry("S   "), context_user(context_entry("C   ")), tag);
+    cmd_gap_percent = 100;
+    tag = new_tag();
+    cmd_words[0] = header(OP_CONTEXT, tag, context_user(context_entry("D   ")), 0, 0, 0);
+    for (int i = 0; i < 8; i++)
+      cmd_words[1 + i] = stimulus[CONTEXT_BASE + 8 * context_entry("D   ") + i];
+    cmd_send(9, aborted);
+    cmd_gap_percent = 0;
+    if (!aborted)
+      fail("the context write meant to be cut by rst_core_n finished first");
+  endtask
+
+  task automatic held_command();
+    int tag;
+    held_command_done = 1'b0;
+    send_context_as(context_entry("C   "), context_user(context_entry("C   ")), tag);
+    held_command_done = 1'b1;
+  endtask
+
+  task automatic held_symbols();
+    bit aborted;
+    held_symbols_done = 1'b0;
+    sym_send(find_name(SYMBOL_NAMES_BASE, 16, "C   ", "symbol region"), context_user(context_entry("C   ")), 256,
+             aborted);
+    if (aborted)
+      fail("symbol packet held through rst_core_n was cut");
+    held_symbols_done = 1'b1;
+  endtask
+
+  task automatic test_reset_core();
+    int tags [12];
+    int descriptor;
+    bring_up();
+    fork
+      begin
+        send_symbols("A   ");
+        send_symbols("B   ");
+      end
+    join_none
+    send_context("A   ");
+    send_context("B   ");
+    send_context("G   ");
+    start_subframe_zero(5);
+    descriptor = fe_push_slot(5);
+    wait_ready(3);
+
+    note("rst_core_n alone while both lanes and the re-estimator work, with traffic on every port");
+    send_cancel("A   ", 1, 1'b1, tags[0]);
+    send_cancel("B   ", 2, 1'b1, tags[1]);
+    wait_core(3000);
+    send_reestimate("G   ", 3, tags[2]);
+    wait_core(100);
+    sts_hold = 1'b1;
+    send_cancel("A   ", 6, 1'b0, tags[3]);
+    wait_core(40);
+    fork
+      core_reset_traffic();
+    join_none
+    wait_core(300 + $urandom_range(50));
+    if (!sym_busy || !cmd_valid && cmd_gap_percent == 0)
+      fail("traffic meant to be cut by rst_core_n is not in flight");
+    #(real'($urandom_range(1000)) / 100.0);
+    assert_reset(RESET_CORE);
+    sts_hold = 1'b0;
+    @(posedge clk_core);
+    @(posedge clk_core);
+    #(1.0);
+
+    note("first accesses held through the reset: a context write, a symbol header and a read");
+    fork
+      held_symbols();
+      held_read(0, 7);
+      held_command();
+    join_none
+    #(core_assert_time + reset_min_ns - $realtime);
+    release_reset(RESET_CORE);
+    while (!held_command_done || !held_symbols_done || !held_read_done)
+      @(posedge clk_core);
+    note($sformatf("check context write held through rst_core_n accepted %0d cycles after the release",
+                   cmd_accept_cycle - release_cycle));
+    note($sformatf("check symbol header held through rst_core_n accepted %0d cycles after the release",
+                   sym_accept_cycle - release_cycle));
+    if (dm_buffer[7] !== source_word(0, 0, 7))
+      fail($sformatf("read held through rst_core_n returned %016h, expected %016h", dm_buffer[7], source_word(0, 0, 7)));
+    note("check read of ring 0 chip 7 held through rst_core_n returned the stored sample");
+    expect_ingress_reset("after rst_core_n");
+
+    note("after rst_core_n every slot is empty, memories keep their contents, passes and statuses are gone");
+    send_cancel("A   ", 0, 1'b0, tags[4]);
+    expect_refused_user(tags[4], "A   ", 0, 1);
+    read_ring(0);
+    check_source(0, 0, 0, 0, SLOT_CHIPS, "received slot 0 kept through rst_core_n");
+    read_ring(3);
+    check_source(3, 3, 0, 0, SLOT_CHIPS, "received slot 3 kept through rst_core_n");
+    read_ring(1);
+    check_either_image(1, 1, "k1  ");
+    read_ring(2);
+    check_either_image(2, 2, "k2  ");
+    wait_finished(descriptor);
+
+    note("recovery: a new timing command and subframe, then a cancel with the context and symbols sent after the reset");
+    send_timing(0, "sl0 ", tags[5]);
+    descriptor = fe_push_slot(0);
+    expect_echo(tags[5], 0, "sl0 ");
+    descriptor = fe_push(FORMULA, 80, 1'b0, 64);
+    wait_started(descriptor);
+    send_cancel("A   ", 0, 1'b0, tags[6]);
+    expect_refused_user(tags[6], "A   ", 0, 2);
+    send_cancel("C   ", 0, 1'b1, tags[7]);
+    expect_done(tags[7], "C   ", 0);
+    read_ring(0);
+    check_image(0, "k0C ");
+    while (cycle < tag_accept_cycle[tags[0]] + 2 * PASS_LIMIT)
+      @(posedge clk_core);
+    expect_quiet("after rst_core_n (no status of a pass or refusal from before it)");
+
+    note("R4: rst_core_n at its minimum length across one sample's transfer");
+    reset_sweep(RESET_CORE, 40);
+    expect_quiet("after the core reset sweep");
+  endtask
+
+  // test=reset_both
+
+  task automatic test_reset_both();
+    int tags [8];
+    int descriptor;
+    note("both resets together from a random start state");
+    fe_gap_percent = 50;
+    descriptor = fe_push(FORMULA, 90, 1'b0, 400);
+    wait_core(20 + $urandom_range(200));
+    #(real'($urandom_range(1000)) / 100.0);
+    pulse_reset(RESET_BOTH, reset_min_ns);
+    fe_gap_percent = 0;
+    wait_core(3);
+    expect_ingress_reset("after both resets from a random start");
+    fork
+      begin
+        send_symbols("A   ");
+        send_symbols("B   ");
+      end
+    join_none
+    send_context("A   ");
+    send_context("B   ");
+    wait_finished(descriptor);
+    start_subframe_zero(2);
+    descriptor = fe_push(FORMULA, 91, 1'b0, 64);
+    wait_started(descriptor);
+    send_cancel("A   ", 0, 1'b0, tags[0]);
+    send_cancel("B   ", 1, 1'b0, tags[1]);
+
+    note("both resets together in mid-traffic, both lanes working and samples arriving");
+    descriptor = fe_push(FORMULA, 92, 1'b0, SLOT_SAMPLES);
+    wait_core(2500 + $urandom_range(500));
+    #(real'($urandom_range(1000)) / 100.0);
+    pulse_reset(RESET_BOTH, reset_min_ns);
+    expect_ingress_reset("after both resets in mid-traffic");
+    send_cancel("A   ", 0, 1'b0, tags[2]);
+    expect_refused_user(tags[2], "A   ", 0, 1);
+    read_ring(0);
+    check_either_image(0, 0, "b0A ");
+    read_ring(1);
+    check_either_image(1, 1, "b1B ");
+    wait_finished(descriptor);
+
+    note("recovery after both resets");
+    fork
+      begin
+        send_symbols("A   ");
+        send_symbols("B   ");
+      end
+    join_none
+    start_subframe_zero(2);
+    descriptor = fe_push(FORMULA, 93, 1'b0, 64);
+    wait_started(descriptor);
+    send_cancel("A   ", 0, 1'b1, tags[3]);
+    send_cancel("B   ", 1, 1'b1, tags[4]);
+    expect_done(tags[3], "A   ", 0);
+    expect_done(tags[4], "B   ", 1);
+    read_ring(0);
+    check_image(0, "b0A ");
+    read_ring(1);
+    check_image(1, "b1B ");
+    while (cycle < tag_accept_cycle[tags[0]] + 2 * PASS_LIMIT)
+      @(posedge clk_core);
+    expect_quiet("after both resets");
+
+    note("R4: both resets at their minimum length across one sample's transfer");
+    reset_sweep(RESET_BOTH, 40);
+    expect_quiet("after the sweep of both resets");
+  endtask
+
+  // test=backpressure
+
+  task automatic test_backpressure();
+    int tags [16];
+    bring_up();
+    fe_gap_percent = 30;
+    sts_stall_percent = 40;
+    cmd_gap_percent = 30;
+    sym_gap_percent = 30;
+    dm_stall_percent = 30;
+    fork
+      begin
+        send_symbols("A   ");
+        send_symbols("B   ");
+        send_symbols("C   ");
+      end
+    join_none
+    send_context("A   ");
+    send_context("B   ");
+    send_context("C   ");
+    send_context("E   ");
+    start_subframe_zero(3);
+    void'(fe_push(FORMULA, 100, 1'b0, 64));
+    wait_ready(1);
+
+    note("the pass queue fills behind a head that waits for its memory");
+    send_cancel("A   ", 0, 1'b0, tags[0]);
+    send_cancel("B   ", 1, 1'b1, tags[1]);
+    send_cancel("C   ", 0, 1'b0, tags[2]);
+    for (int i = 0; i < QUEUE_DEPTH - 1; i++)
+      send_reestimate("E   ", 5 + i % 3, tags[3 + i]);
+    send_context("D   ");
+    if (cmd_accept_cycle > tag_accept_cycle[tags[0]] + PASS_FLOOR)
+      fail("a context write was held while the pass queue was full");
+    note($sformatf("check context write of an unrelated user accepted after %0d cycles with the pass queue full",
+                   cmd_accept_cycle - cmd_offer_cycle));
+    wait_ready(2);
+    send_cancel("C   ", 2, 1'b1, tags[10]);
+    send_reestimate("E   ", 6, tags[12]);
+    send_reestimate("E   ", 7, tags[13]);
+    if (tag_accept_cycle[tags[13]] < tag_accept_cycle[tags[0]] + PASS_FLOOR)
+      fail($sformatf("second command after a held cancel header (tag %0d) transferred in cycle %0d while the pass queue held 8 entries behind a head waiting for ring 0, %0d cycles after the pass owning ring 0 was accepted (cycle %0d)",
+                     tags[13], tag_accept_cycle[tags[13]], tag_accept_cycle[tags[13]] - tag_accept_cycle[tags[0]], tag_accept_cycle[tags[0]]));
+    note($sformatf("check second command after the held cancel header waited %0d cycles while the pass queue was full",
+                   tag_accept_cycle[tags[13]] - tag_accept_cycle[tags[10]]));
+    for (int i = 0; i < QUEUE_DEPTH - 1; i++)
+      expect_refused_user(tags[3 + i], "E   ", 5 + i % 3, 1);
+    expect_refused_user(tags[12], "E   ", 6, 1);
+    expect_refused_user(tags[13], "E   ", 7, 1);
+    for (int i = 0; i < QUEUE_DEPTH - 2; i++)
+      if (packet_index_of(tags[3 + i]) > packet_index_of(tags[4 + i]))
+        fail("refusals of queued commands out of queue order");
+    if (packet_index_of(tags[9]) > packet_index_of(tags[12]) || packet_index_of(tags[12]) > packet_index_of(tags[13]))
+      fail("refusals of the commands behind the held cancel header out of queue order");
+    note("check refusals of the queued commands came in queue order");
+    expect_done(tags[0], "A   ", 0);
+    expect_done(tags[1], "B   ", 1);
+    send_reestimate("E   ", 1, tags[11]);
+    expect_done(tags[2], "C   ", 0);
+    expect_done(tags[10], "C   ", 2);
+    expect_estimates(tags[11], "E   ", 1, "E1  ");
+    for (int ring = 0; ring < 3; ring++) begin
+      read_ring(ring);
+      check_image(ring, {"p", 8'("0") + 8'(ring), "  "});
+    end
+    expect_quiet("under backpressure");
+    note($sformatf("demodulator latency in cycles from acceptance under stalls: %s", latency_histogram()));
+  endtask
+
+  // test=malformed
+
+  task automatic send_raw(input int opcode, input int user, input int ring, input int length, output int tag);
+    tag = new_tag();
+    cmd_words[0] = header(opcode, tag, user, ring, 0, 0);
+    for (int i = 1; i < length; i++)
+      cmd_words[i] = {formula_sample(tag, i, 0), formula_sample(tag, i, 1)};
+    cmd_packet(length);
+  endtask
+
+  task automatic malformed_symbols(input int entry, input int user, input int data_words);
+    bit aborted;
+    sym_send(entry, user, data_words, aborted);
+  endtask
+
+  task automatic test_malformed();
+    int tags [24];
+    int descriptor;
+    int entry_d;
+    int user_d;
+    int user_b;
+    logic [31:0] names [4];
+    names = '{"D   ", "B   ", "A   ", "C   "};
+    bring_up();
+    entry_d = find_name(SYMBOL_NAMES_BASE, 16, "D   ", "symbol region");
+    user_d = context_user(context_entry("D   "));
+    user_b = context_user(context_entry("B   "));
+
+    note("malformed symbol packets: sym_last early, late, and on the header");
+    malformed_symbols(entry_d, user_d, 100);
+    expect_symbol_refusal(user_d, "symbol packet with sym_last on data word 100");
+    malformed_symbols(entry_d, user_d, 260);
+    expect_symbol_refusal(user_d, "symbol packet with sym_last on data word 260");
+    malformed_symbols(entry_d, user_d, 0);
+    expect_symbol_refusal(user_d, "symbol packet with sym_last on its header");
+    note("malformed command packets");
+    send_raw(0, 1, 2, 1, tags[0]);
+    send_raw(5, 3, 4, 2, tags[1]);
+    send_raw(15, 5, 6, 1, tags[2]);
+    send_raw(OP_CONTEXT, user_b, 0, 5, tags[3]);
+    send_raw(OP_CONTEXT, user_b, 0, 12, tags[4]);
+    send_context("B   ");
+    send_raw(OP_CANCEL, user_b, 1, 2, tags[5]);
+    send_raw(OP_REESTIMATE, user_b, 1, 3, tags[6]);
+    send_raw(OP_TIMING, 0, 0, 1, tags[7]);
+    send_raw(OP_TIMING, 0, 0, 3, tags[8]);
+    expect_refused(tags[0], 1, 2, 3, "opcode 0");
+    expect_refused(tags[1], 3, 4, 3, "opcode 5");
+    expect_refused(tags[2], 5, 6, 3, "opcode 15");
+    expect_refused(tags[3], user_b, 0, 3, "context write of 5 words");
+    expect_refused(tags[4], user_b, 0, 3, "context write of 12 words");
+    expect_refused(tags[5], user_b, 1, 3, "cancel of 2 words");
+    expect_refused(tags[6], user_b, 1, 3, "re-estimate of 3 words");
+    expect_refused(tags[7], 0, 0, 3, "timing of 1 word");
+    expect_refused(tags[8], 0, 0, 3, "timing of 3 words");
+
+    note("two malformed packets while the status link is stalled");
+    sts_hold = 1'b1;
+    send_raw(9, 7, 1, 1, tags[9]);
+    send_raw(OP_CANCEL, 8, 2, 4, tags[10]);
+    wait_core(300);
+    sts_hold = 1'b0;
+    expect_refused(tags[9], 7, 1, 3, "opcode 9 behind a stalled status link");
+    expect_refused(tags[10], 8, 2, 3, "cancel of 4 words behind a stalled status link");
+    if (packet_index_of(tags[9]) > packet_index_of(tags[10]))
+      fail("refusals of malformed packets out of order");
+
+    note("the regions of the malformed symbol packets are free again: four packets are taken at once");
+    foreach (names[i]) begin
+      send_symbols(names[i]);
+      if (sym_accept_cycle - sym_offer_cycle > 20)
+        fail($sformatf("symbol header %0d of 4 waited %0d cycles, so a malformed packet kept its region", i + 1,
+                       sym_accept_cycle - sym_offer_cycle));
+    end
+    note("check four symbol headers taken at once after the malformed packets");
+
+    send_context("D   ");
+    start_subframe_zero(2);
+    note("sample input faults: a slot of 4097 samples, then a full slot with invalid code states");
+    descriptor = fe_push(2, 0, 1'b0, SLOT_SAMPLES + 1);
+    wait_started(descriptor);
+    send_cancel("D   ", 0, 1'b1, tags[11]);
+    send_cancel("B   ", 1, 1'b1, tags[12]);
+    descriptor = fe_push(FORMULA, 110, 1'b0, SLOT_SAMPLES);
+    descriptor = fe_push(FORMULA, 111, 1'b1, 64);
+    wait_started(descriptor);
+    send_cancel("A   ", 2, 1'b0, tags[13]);
+    expect_refused_user(tags[13], "A   ", 2, 1);
+    send_cancel("A   ", 3, 1'b1, tags[14]);
+    expect_refused_user(tags[14], "A   ", 3, 1);
+    expect_done(tags[11], "D   ", 0);
+    expect_done(tags[12], "B   ", 1);
+    read_ring(0);
+    check_image(0, "m0  ");
+    read_ring(1);
+    check_image(1, "m1  ");
+    expect_quiet("after the malformed packets");
+  endtask
+
+  // main
+
+  initial begin
+    failed = 1'b0;
+    cycle = 0;
+    core_edge_time = 0.0;
+    packet_count = 0;
+    assembly_length = 0;
+    sts_held = 1'b0;
+    sts_held_data = 64'd0;
+    sts_held_last = 1'b0;
+    sts_stall_percent = 0;
+    sts_hold = 1'b0;
+    quiet = 1'b0;
+    dm_max_latency = 0;
+    dm_stall_percent = 0;
+    foreach (dm_histogram[i])
+      dm_histogram[i] = 0;
+    foreach (dm_filled[i])
+      dm_filled[i] = 1'b0;
+    window_armed = 1'b0;
+    core_reset_count = 0;
+    edges_since_release = 0;
+    core_assert_time = 0.0;
+    cmd_gap_percent = 0;
+    cmd_offer_cycle = 0;
+    cmd_accept_cycle = 0;
+    foreach (cmd_word_cycle[i])
+      cmd_word_cycle[i] = 0;
+    foreach (tag_accept_cycle[i])
+      tag_accept_cycle[i] = 0;
+    foreach (tag_issued[i])
+      tag_issued[i] = 1'b0;
+    next_tag = 0;
+    sym_gap_percent = 0;
+    sym_offer_cycle = 0;
+    sym_accept_cycle = 0;
+    sym_done_cycle = 0;
+    sym_busy = 1'b0;
+    sym_waiting = 1'b0;
+    failure = "";
+    cmd_lock = 1'b0;
+    cmd_request = 1'b0;
+    cmd_request_aborted = 1'b0;
+    sym_lock = 1'b0;
+    sym_request = 1'b0;
+    sym_request_aborted = 1'b0;
+    dm_lock = 1'b0;
+    dm_request = 1'b0;
+    dm_request_aborted = 1'b0;
+    compare_lock = 1'b0;
+    compare_request = 1'b0;
+    expect_lock = 1'b0;
+    expect_request = 1'b0;
+    release_cycle = 0;
+    fe_pushed = 0;
+    fe_started = 0;
+    fe_finished = 0;
+    fe_sample = 0;
+    fe_gap_percent = 0;
+    fe_trigger_slot = -1;
+    fe_trigger_sample = -1;
+    longest_pass = 0;
+    background_done = 1'b0;
+    clk_core = 1'b0;
+    clk_fe = 1'b0;
+    idle_inputs();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 11.764;
+    void'($urandom(seed));
+    fe_fast_period = 2.04 * core_period;
+    fe_period = test_name == "workload" ? FE_PERIOD_NS : fe_fast_period;
+    reset_min_ns = $ceil(10.0 * (18.0 * core_period > 4.0 * FE_PERIOD_NS ? 18.0 * core_period : 4.0 * FE_PERIOD_NS)) / 10.0;
+
+    foreach (stimulus[i])
+      stimulus[i] = 64'd0;
+    foreach (expected[i])
+      expected[i] = 64'd0;
+    $readmemh("tests/cases/stimulus.hex", stimulus);
+    if (test_name != "fence")
+      $readmemh({"tests/cases/expected_", test_name, ".hex"}, expected);
+    if (stimulus[TIMING_NAMES_BASE][63:32] != "sl0 ")
+      fail("tests/cases/stimulus.hex is missing or not the generator's layout");
+
+    rst_core_n = test_name == "reset_both" ? 1'b1 : 1'b0;
+    rst_fe_n = rst_core_n;
+    note($sformatf("test=%s seed %0d, clk_core %0.3f ns, clk_fe %0.3f ns, minimum reset %0.1f ns", test_name, seed,
+                   core_period, fe_period, reset_min_ns));
+    fork
+      run_core_clock();
+      run_fe_clock(real'($urandom_range(1000)) / 1000.0 * fe_period);
+      run_fe_driver();
+      run_sts_ready();
+      run_cmd_server();
+      run_sym_server();
+      run_dm_server();
+      run_compare_server();
+      run_expect_server();
+      report_failure();
+      begin
+        #(4.0e6);
+        fail($sformatf("watchdog: test=%s did not finish", test_name));
+      end
+    join_none
+
+    // judge no output before the first reset has acted
+    #(0.1);
+    if (test_name != "reset_both")
+      window_armed = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "cancel": test_cancel();
+      "order": test_order();
+      "timing": test_timing();
+      "fence": test_fence();
+      "reestimate": test_reestimate();
+      "reset_fe": test_reset_fe();
+      "reset_core": test_reset_core();
+      "reset_both": test_reset_both();
+      "backpressure": test_backpressure();
+      "malformed": test_malformed();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    if (!failed) begin
+      note($sformatf("test=%s finished at %0.1f us", test_name, $realtime / 1000.0));
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
