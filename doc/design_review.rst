@@ -18,7 +18,7 @@ named by their plusargs.
      - Covered by
    * - R1
      - Context for user U (slot 0 estimates), cancel U slot 0, context for U (slot 1 estimates), cancel U slot 1, with
-       both lanes busy. Both context writes land before the first pass starts, so slot 0 is regenerated with slot 1's
+       every lane busy. Both context writes land before the first pass starts, so slot 0 is regenerated with slot 1's
        estimates. A write during a lane's eight-word load mixes words
      - serious
      - A pass uses the last context written before its command. The parser holds a context write header while an

@@ -58,7 +58,10 @@ Units
      -
 
 ``NUM_LANES`` may be 1 to 3. It is set to the value whose synthesized count of logic cells (buffers and ties aside) is
-nearest 30,000. Each lane adds throughput, so the count is a choice of function that the customer allows.
+nearest 30,000. Each lane adds throughput, so the count is a choice of function that the customer allows. The first
+synthesis gave 42,573 logic cells with one lane, 59,909 with two and 76,723 with three (run record r01), so ``NUM_LANES``
+is 1. A lane costs about 17,000 logic cells, more than the plan's estimate, mostly in its eight multipliers and its
+delay-line taps.
 
 Memories
 --------
@@ -107,9 +110,9 @@ lane reserves two of every eight cycles of its memory for its read and its write
    * - Pass limit
      - 16,600
 
-A slot lasts 141,667 core cycles, so a subframe allows 8 passes a lane less the time lost at the fences. With two lanes
-that is 68 passes, or 17 users at four passes each. A re-estimate pass reads each chip word once for each enabled finger,
-so it takes at most 8,192 reads plus the demodulator's share of the memory.
+A slot lasts 141,667 core cycles, so a lane completes eight passes a slot and 34 a subframe, less the time lost at the
+fences. With one lane that is eight users at four passes each, and each further lane adds as many. A re-estimate pass
+reads each chip word once, so it takes 2,048 reads plus the demodulator's share of the memory.
 
 Clocks, resets and modes
 ------------------------
@@ -167,7 +170,7 @@ The controller, the status link, the clocks and the scan ports use the west edge
                  north: sym_*                  dm_* (centre)
     +---------------------------------------------------------------------+
     |[context][symbols]                                                   |
-   W| parser  symbol staging   lane 0   arbiter   lane 1   re-estimator   |
+   W| parser  symbol staging      lane 0      arbiter      re-estimator   |
     |                              ingress (clk_fe)                       |
     |  ring port slices along the whole row, each above its memory's pins |
     |[ring 0][ring 1][ring 2][ring 3] || [ring 4][ring 5][ring 6][ring 7] |
@@ -177,7 +180,7 @@ The controller, the status link, the clocks and the scan ports use the west edge
 The eight ring memories form one row along the south edge, flipped (``MX``) so that their pins face north into the logic
 band. They stand 20 um apart, with a 60 um channel between ring 3 and ring 4 that carries the sample input north. The
 channels are blocked for standard cells. The context and symbol memories stand at the north edge at the west end, with
-their pins facing south. Each ring port slice is placed against its memory's pin face. The arbiter and the lanes sit at the
+their pins facing south. Each ring port slice is placed against its memory's pin face. The arbiter and the lane sit at the
 middle of the band, so the farthest memory is about 3.3 mm away. The 64-bit buses run east and west on Metal3 and Metal5,
 and Metal5 also crosses the memories. Pins are placed by a script from the written pin order, on Metal3 at the west edge
 and Metal2 at the north and south edges.

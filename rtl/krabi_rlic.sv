@@ -1,5 +1,5 @@
 module krabi_rlic #(
-  parameter int NUM_LANES = 2
+  parameter int NUM_LANES = 1
 ) (
   input  logic        clk_core,
   input  logic        clk_fe,

@@ -1293,30 +1293,54 @@ module krabi_rlic_tb;
                    old_words, new_words, dm_max_latency));
   endtask
 
+  int workload_tags [16];
+  int workload_count;
+  bit workload_lane_started;
+  bit workload_symbols_ready;
+  bit workload_symbols_done;
+
+  // user C's symbols arrive while the lane is reading A's, so the stream meets the lane on the symbol memory
   task automatic workload_symbols();
     send_symbols("A   ");
     send_symbols("B   ");
+    workload_symbols_ready = 1'b1;
+    while (!workload_lane_started)
+      @(posedge clk_core);
+    wait_core(1000);
     send_symbols("C   ");
-    send_symbols("D   ");
-    send_symbols("E   ");
-    send_symbols("F   ");
+    workload_symbols_done = 1'b1;
   endtask
 
+  task automatic workload_cancel(input logic [31:0] name, input int ring, input bit release_region);
+    send_cancel(name, ring, release_region, workload_tags[workload_count]);
+    workload_count++;
+  endtask
+
+  task automatic workload_expect(input int ring);
+    expect_done(workload_tags[3 * ring], "A   ", ring);
+    expect_done(workload_tags[3 * ring + 1], "B   ", ring);
+    expect_done(workload_tags[3 * ring + 2], "C   ", ring);
+  endtask
+
+  // Users A, B and C are cancelled in every slot of subframe 0, one ring after another, so a lane is never idle from
+  // the first ready slot to the last pass. Samples arrive at one a clk_fe cycle, eight times the nominal rate, and one
+  // lane's passes on each ring end before the ring is refilled. Slots 10 and 11 are not sent, because one lane is still
+  // cancelling or reading rings 2 and 3 when they would refill them.
   task automatic test_workload();
-    int tags [24];
     int tag;
     bring_up();
+    foreach (workload_tags[i])
+      workload_tags[i] = 0;
+    workload_count = 0;
+    workload_lane_started = 1'b0;
+    workload_symbols_ready = 1'b0;
+    workload_symbols_done = 1'b0;
     fork
       workload_symbols();
     join_none
-    foreach (tags[i])
-      tags[i] = 0;
     send_context("A   ");
     send_context("B   ");
     send_context("C   ");
-    send_context("D   ");
-    send_context("E   ");
-    send_context("F   ");
     send_context("G   ");
     send_context("H   ");
     send_timing(0, "sl0 ", tag);
@@ -1326,57 +1350,47 @@ module krabi_rlic_tb;
     void'(fe_push(FORMULA, 9, 1'b0, SLOT_SAMPLES));
     expect_echo(tag, 0, "sl0 ");
 
-    wait_ready(1);
-    send_cancel("A   ", 0, 1'b0, tags[0]);
-    workload_burst_tag = tags[0];
+    note("sustained workload: users A, B and C cancelled in each slot of subframe 0, G and H re-estimated");
+    wait_ready(0);
+    while (!workload_symbols_ready)
+      @(posedge clk_core);
+    workload_cancel("A   ", 0, 1'b0);
+    workload_burst_tag = workload_tags[0];
+    workload_lane_started = 1'b1;
     fork
       workload_burst();
     join_none
-    send_cancel("B   ", 1, 1'b0, tags[1]);
-    send_cancel("B   ", 0, 1'b0, tags[2]);
-    send_cancel("A   ", 1, 1'b0, tags[3]);
-    send_cancel("C   ", 0, 1'b0, tags[4]);
-    send_cancel("D   ", 1, 1'b0, tags[5]);
-    send_cancel("D   ", 0, 1'b1, tags[6]);
-    send_cancel("C   ", 1, 1'b1, tags[7]);
+    workload_cancel("B   ", 0, 1'b0);
+    while (!workload_symbols_done)
+      @(posedge clk_core);
+    workload_cancel("C   ", 0, 1'b0);
+    send_reestimate("G   ", 0, workload_tags[12]);
 
-    wait_ready(3);
-    send_cancel("A   ", 2, 1'b0, tags[8]);
-    send_cancel("B   ", 3, 1'b0, tags[9]);
-    send_reestimate("G   ", 0, tags[10]);
-    send_reestimate("H   ", 1, tags[11]);
-    send_cancel("B   ", 2, 1'b1, tags[12]);
-    send_cancel("A   ", 3, 1'b1, tags[13]);
-    send_cancel("E   ", 2, 1'b0, tags[14]);
-    send_cancel("F   ", 3, 1'b0, tags[15]);
-    send_cancel("F   ", 2, 1'b1, tags[16]);
-    send_cancel("E   ", 3, 1'b1, tags[17]);
+    wait_ready(1);
+    workload_cancel("A   ", 1, 1'b0);
+    workload_cancel("B   ", 1, 1'b0);
+    workload_cancel("C   ", 1, 1'b0);
+    send_reestimate("H   ", 1, workload_tags[13]);
 
-    expect_done(tags[0], "A   ", 0);
-    expect_done(tags[1], "B   ", 1);
-    expect_done(tags[2], "B   ", 0);
-    expect_done(tags[3], "A   ", 1);
-    expect_done(tags[4], "C   ", 0);
-    expect_done(tags[5], "D   ", 1);
-    expect_done(tags[6], "D   ", 0);
-    expect_done(tags[7], "C   ", 1);
-    expect_estimates(tags[10], "G   ", 0, "G0  ");
-    expect_estimates(tags[11], "H   ", 1, "H1  ");
+    for (int ring = 2; ring < 4; ring++) begin
+      wait_ready(ring);
+      workload_cancel("A   ", ring, ring == 3);
+      workload_cancel("B   ", ring, ring == 3);
+      workload_cancel("C   ", ring, ring == 3);
+    end
+
+    workload_expect(0);
+    expect_estimates(workload_tags[12], "G   ", 0, "G0  ");
     read_ring(0);
     check_image(0, "w0  ");
+    workload_expect(1);
+    expect_estimates(workload_tags[13], "H   ", 1, "H1  ");
     read_ring(1);
     check_image(1, "w1  ");
-
-    expect_done(tags[8], "A   ", 2);
-    expect_done(tags[9], "B   ", 3);
-    expect_done(tags[12], "B   ", 2);
-    expect_done(tags[13], "A   ", 3);
-    expect_done(tags[14], "E   ", 2);
-    expect_done(tags[15], "F   ", 3);
-    expect_done(tags[16], "F   ", 2);
-    expect_done(tags[17], "E   ", 3);
+    workload_expect(2);
     read_ring(2);
     check_image(2, "w2  ");
+    workload_expect(3);
     read_ring(3);
     check_image(3, "w3  ");
 
@@ -1469,14 +1483,14 @@ module krabi_rlic_tb;
     start_subframe_zero(5);
     wait_ready(3);
 
-    note("R1: context E, cancel E ring 0, context E again, cancel E ring 1, with both lanes busy");
+    note("R1: context E, cancel E ring 0, context E again, cancel E ring 1, with the lane busy");
     send_cancel("C   ", 2, 1'b0, tags[0]);
     send_cancel("D   ", 3, 1'b0, tags[1]);
     send_context("E   ");
     send_cancel("E   ", 0, 1'b0, tags[2]);
     send_context("Eb  ");
     if (cmd_word_cycle[2] < tag_accept_cycle[tags[0]] + PASS_FLOOR)
-      fail($sformatf("word 2 of the second context write of user E transferred in cycle %0d, %0d cycles after the cancel that took the first lane (cycle %0d), so the input buffer took more than the held header and one word before the cancel of E on ring 0 (tag %0d) could have a lane and load its context",
+      fail($sformatf("word 2 of the second context write of user E transferred in cycle %0d, %0d cycles after the cancel that took the lane (cycle %0d), so the input buffer took more than the held header and one word before the cancel of E on ring 0 (tag %0d) could have a lane and load its context",
                      cmd_word_cycle[2], cmd_word_cycle[2] - tag_accept_cycle[tags[0]], tag_accept_cycle[tags[0]], tags[2]));
     note($sformatf("check second context write of user E held %0d cycles after its header (cycle %0d), until the cancel of ring 0 had a lane",
                    cmd_word_cycle[2] - cmd_word_cycle[0], cmd_word_cycle[0]));
@@ -1486,7 +1500,7 @@ module krabi_rlic_tb;
     send_cancel("F   ", 2, 1'b0, tags[4]);
     send_context("F   ");
     if (cmd_word_cycle[2] < tag_accept_cycle[tags[0]] + PASS_FLOOR)
-      fail($sformatf("word 2 of the context write of user F transferred in cycle %0d, %0d cycles after the lanes started, before F's earlier cancel (tag %0d) could end",
+      fail($sformatf("word 2 of the context write of user F transferred in cycle %0d, %0d cycles after the first cancel took the lane, before F's earlier cancel (tag %0d) could end",
                      cmd_word_cycle[2], cmd_word_cycle[2] - tag_accept_cycle[tags[0]], tags[4]));
     note($sformatf("check context write of user F held %0d cycles after its header until its refused cancel ended: the command link does not deadlock",
                    cmd_word_cycle[2] - cmd_word_cycle[0]));
@@ -1880,7 +1894,7 @@ module krabi_rlic_tb;
     start_subframe_zero(5);
     wait_ready(3);
 
-    note("S2: rst_fe_n alone while both lanes work and the demodulator reads");
+    note("S2: rst_fe_n alone while the lane works and the demodulator reads");
     send_cancel("A   ", 1, 1'b1, tags[0]);
     send_cancel("B   ", 2, 1'b1, tags[1]);
     wait_core(2000);
@@ -2031,7 +2045,7 @@ module krabi_rlic_tb;
     descriptor = fe_push_slot(5);
     wait_ready(3);
 
-    note("rst_core_n alone while both lanes and the re-estimator work, with traffic on every port");
+    note("rst_core_n alone while the lane and the re-estimator work, with traffic on every port");
     send_cancel("A   ", 1, 1'b1, tags[0]);
     send_cancel("B   ", 2, 1'b1, tags[1]);
     wait_core(3000);
@@ -2135,7 +2149,7 @@ module krabi_rlic_tb;
     send_cancel("A   ", 0, 1'b0, tags[0]);
     send_cancel("B   ", 1, 1'b0, tags[1]);
 
-    note("both resets together in mid-traffic, both lanes working and samples arriving");
+    note("both resets together in mid-traffic, the lane working and samples arriving");
     descriptor = fe_push(FORMULA, 92, 1'b0, SLOT_SAMPLES);
     wait_core(2500 + $urandom_range(500));
     #(real'($urandom_range(1000)) / 100.0);

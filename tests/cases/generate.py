@@ -381,12 +381,14 @@ def run_workload(stimulus):
     run.image("wpre", 0)
     run.cancel(0, "B")
     run.image("wpst", 0)
-    for ring, name in [(1, "B"), (1, "A"), (0, "C"), (1, "D"), (0, "D"), (1, "C")]:
-        run.cancel(ring, name)
+    run.cancel(0, "C")
     run.estimate("G0", 0, "G")
+    for name in ["A", "B", "C"]:
+        run.cancel(1, name)
     run.estimate("H1", 1, "H")
-    for ring, name in [(2, "A"), (3, "B"), (2, "B"), (3, "A"), (2, "E"), (3, "F"), (2, "F"), (3, "E")]:
-        run.cancel(ring, name)
+    for ring in [2, 3]:
+        for name in ["A", "B", "C"]:
+            run.cancel(ring, name)
     for ring in range(4):
         run.image(f"w{ring}", ring)
     return run
