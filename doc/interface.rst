@@ -175,6 +175,8 @@ The short PN codes have a period of 32,768 chips, one more than their registers 
 of its state) that adds one zero chip to the run of 14 zeros. A step with the flag clear and the register equal to
 ``15'h4000`` sets the flag and leaves the register alone. A step with the flag set clears it and steps the register.
 Any other step only steps the register.
+A step back undoes a step. A state with the flag set steps back to the same register with the flag clear, and the
+register that follows ``15'h4000`` steps back to ``15'h4000`` with the flag set.
 
 A bit value of 1 stands for -1 and 0 for +1 wherever these codes, the Walsh cover and the symbols are combined.
 

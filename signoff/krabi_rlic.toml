@@ -20,3 +20,9 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*", "scan_fe_in", "scan_fe_out"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and stitched into chains after it; the scan ports stand in the RTL with their outputs tied low"

@@ -1455,6 +1455,38 @@ module krabi_rlic_tb;
 
   // test=order
 
+  // users without a context of their own take user S's
+  function automatic int entry_of_user(input int user);
+    for (int i = 0; i < 32; i++)
+      if (stimulus[CONTEXT_NAMES_BASE + i][63:32] != 0 && context_user(i) == user)
+        return i;
+    return context_entry("S   ");
+  endfunction
+
+  // No pass of the user waits and no pass starts, so no word of the write has a reason to wait
+  task automatic send_context_unheld(input int entry, input int user, input string what);
+    bit done;
+    int tag;
+    done = 1'b0;
+    fork
+      begin
+        send_context_as(entry, user, tag);
+        done = 1'b1;
+      end
+      begin
+        longint deadline;
+        deadline = cycle + 64;
+        while (!done && cycle < deadline)
+          @(posedge clk_core);
+        if (!done)
+          fail($sformatf("context write of user %0d %s not transferred within 64 cycles", user, what));
+      end
+    join
+    if (cmd_word_cycle[8] - cmd_word_cycle[0] != 8)
+      fail($sformatf("context write of user %0d %s took %0d cycles from header to last word, with no reason to wait",
+                     user, what, cmd_word_cycle[8] - cmd_word_cycle[0] + 1));
+  endtask
+
   longint order_f_done;
   longint order_a_accept;
 
@@ -1486,7 +1518,13 @@ module krabi_rlic_tb;
     note("R1: context E, cancel E ring 0, context E again, cancel E ring 1, with the lane busy");
     send_cancel("C   ", 2, 1'b0, tags[0]);
     send_cancel("D   ", 3, 1'b0, tags[1]);
-    send_context("E   ");
+    wait_core(100);
+    for (int round = 0; round < 2; round++)
+      for (int user = 0; user < 64; user++)
+        if (user != context_user(context_entry("D   ")))
+          send_context_unheld(entry_of_user(user), user, "with a cancel of user D queued");
+    send_context_unheld(context_entry("E   "), context_user(context_entry("E   ")), "with a cancel of user D queued");
+    note("check context writes of every user but D, twice each, transferred in 9 consecutive cycles with a cancel of user D queued");
     send_cancel("E   ", 0, 1'b0, tags[2]);
     send_context("Eb  ");
     if (cmd_word_cycle[2] < tag_accept_cycle[tags[0]] + PASS_FLOOR)
@@ -1541,6 +1579,55 @@ module krabi_rlic_tb;
 
   // test=timing
 
+  localparam int TIMING_SWEEP = 12;
+
+  function automatic int untaken_packet(input int tag, input int kind);
+    int index;
+    index = find_packet(MATCH_TAG, tag, 0);
+    if (index >= 0 && int'(packet_word[index][0][63:60]) == kind)
+      packet_taken[index] = 1'b1;
+    else
+      index = -1;
+    return index;
+  endfunction
+
+  // The refused command names a memory that is neither the next to fill before the slot start nor after it. Its
+  // refusal meets the slot start's echo in one cycle at one of the offsets.
+  task automatic timing_echo_and_refusal(input int ring, input int offset);
+    int echo_tag;
+    int refused_tag;
+    int descriptor;
+    int echo_index;
+    int refused_index;
+    send_timing(ring, "junk", echo_tag);
+    sts_hold = 1'b1;
+    descriptor = fe_push(FORMULA, 120 + offset, 1'b0, 16);
+    while (fe_started <= descriptor)
+      @(posedge clk_core);
+    wait_core(offset);
+    send_timing((ring + 4) % 8, "sl0 ", refused_tag);
+    wait_core(30);
+    sts_hold = 1'b0;
+    wait_core(30);
+    echo_index = untaken_packet(echo_tag, STS_ECHO);
+    refused_index = untaken_packet(refused_tag, STS_REFUSED);
+    if (echo_index < 0)
+      fail($sformatf("no timing echo for tag %0d (ring %0d) at the slot start %0d cycles before the refused timing command",
+                     echo_tag, ring, offset));
+    if (refused_index < 0)
+      fail($sformatf("no refusal for timing tag %0d (ring %0d) sent %0d cycles after the slot start", refused_tag,
+                     (ring + 4) % 8, offset));
+    check_header(echo_index, STS_ECHO, 0, ring, "timing echo beside a refusal");
+    if (packet_word[echo_index][0][31:0] !== stimulus[TIMING_BASE + 2 * timing_set("junk")][31:0]
+        || packet_word[echo_index][1][41:0] !== stimulus[TIMING_BASE + 2 * timing_set("junk") + 1][41:0])
+      fail($sformatf("timing echo beside a refusal carries %016h %016h", packet_word[echo_index][0],
+                     packet_word[echo_index][1]));
+    check_header(refused_index, STS_REFUSED, 0, (ring + 4) % 8, "timing refusal beside an echo");
+    if (packet_word[refused_index][0][35:32] != 4'd4)
+      fail($sformatf("timing refusal beside an echo: %s", describe_packet(refused_index)));
+    expect_quiet($sformatf("after the echo and refusal at offset %0d", offset));
+  endtask
+
   task automatic test_timing();
     int tags [16];
     int descriptor;
@@ -1564,21 +1651,21 @@ module krabi_rlic_tb;
     expect_refused(tags[3], 0, 0, 4, "timing for ring 0 after its slot started");
     send_timing(2, "sl2 ", tags[4]);
     expect_refused(tags[4], 0, 2, 4, "timing for ring 2 while ring 0 fills");
-    send_timing(1, "sl1 ", tags[5]);
+    send_timing(1, "pnB ", tags[5]);
     descriptor = fe_push_slot(1);
-    expect_echo(tags[5], 1, "sl1 ");
+    expect_echo(tags[5], 1, "pnB ");
     wait_ready(0);
     send_cancel("A   ", 0, 1'b0, tags[9]);
 
-    note("R3: a wrong long-code state loaded for ring 2, then the right one for ring 3");
+    note("R3: a wrong long-code state loaded for ring 2, then short-PN states just past the run start for ring 3");
     send_timing(2, "bad2", tags[6]);
     descriptor = fe_push_slot(2);
     expect_echo(tags[6], 2, "bad2");
     wait_ready(1);
     send_cancel("A   ", 1, 1'b0, tags[10]);
-    send_timing(3, "sl3 ", tags[7]);
+    send_timing(3, "pnA ", tags[7]);
     descriptor = fe_push_slot(3);
-    expect_echo(tags[7], 3, "sl3 ");
+    expect_echo(tags[7], 3, "pnA ");
     wait_ready(2);
     send_cancel("A   ", 2, 1'b0, tags[11]);
     send_timing(4, "sl4 ", tags[8]);
@@ -1627,6 +1714,12 @@ module krabi_rlic_tb;
     if (find_packet(MATCH_TAG, tags[1], 0) >= 0)
       fail("the replaced timing command produced a status word");
     note("check the replaced timing command produced no status word");
+
+    note("a timing echo at a slot start and the refusal of another timing command, at offsets around the slot start, with the status link stalled");
+    for (int offset = 0; offset < TIMING_SWEEP; offset++)
+      timing_echo_and_refusal((3 + offset) % 8, offset);
+    note($sformatf("check %0d slot starts: each gave its timing echo and the refusal sent beside it, once each",
+                   TIMING_SWEEP));
     expect_quiet("after the timing commands");
   endtask
 
@@ -1689,15 +1782,20 @@ module krabi_rlic_tb;
 
   task automatic test_reestimate();
     int tags [8];
+    int descriptor;
     bring_up();
     fork
-      send_symbols("A   ");
+      begin
+        send_symbols("A   ");
+        send_symbols("G   ");
+      end
     join_none
     send_context("A   ");
     send_context("B   ");
     send_context("G   ");
     send_context("H   ");
-    start_subframe_zero(5);
+    start_subframe_zero(8);
+    descriptor = fe_push(FORMULA, 130, 1'b1, 64);
     wait_ready(0);
     send_reestimate("G   ", 0, tags[0]);
     wait_ready(1);
@@ -1716,6 +1814,16 @@ module krabi_rlic_tb;
     expect_estimates(tags[5], "G   ", 2, "G2  ");
     read_ring(2);
     check_image(2, "e2  ");
+
+    note("a re-estimate of ring 7 owns it: the cancel sent right behind it waits, while a demodulator burst holds the re-estimator back");
+    wait_started(descriptor);
+    send_reestimate("G   ", 7, tags[6]);
+    send_cancel("G   ", 7, 1'b1, tags[7]);
+    read_ring(7);
+    expect_estimates(tags[6], "G   ", 7, "G7  ");
+    expect_done(tags[7], "G   ", 7);
+    read_ring(7);
+    check_image(7, "e7  ");
     expect_quiet("after the re-estimates");
   endtask
 
@@ -1949,9 +2057,9 @@ module krabi_rlic_tb;
     descriptor = fe_push(FORMULA, 70, 1'b0, 128);
     descriptor = fe_push_slot(0);
     wait_started(descriptor);
-    send_timing(1, "sl1 ", tags[6]);
+    send_timing(1, "pnF ", tags[6]);
     descriptor = fe_push_slot(1);
-    expect_echo(tags[6], 1, "sl1 ");
+    expect_echo(tags[6], 1, "pnF ");
     descriptor = fe_push(FORMULA, 71, 1'b0, 64);
     wait_started(descriptor);
     send_cancel("D   ", 0, 1'b0, tags[7]);
@@ -2269,9 +2377,54 @@ module krabi_rlic_tb;
     cmd_packet(length);
   endtask
 
+  // user D holds no region and one is free, so the header must be taken at once
   task automatic malformed_symbols(input int entry, input int user, input int data_words);
     bit aborted;
-    sym_send(entry, user, data_words, aborted);
+    bit done;
+    done = 1'b0;
+    fork
+      begin
+        sym_send(entry, user, data_words, aborted);
+        done = 1'b1;
+      end
+      begin
+        longint deadline;
+        deadline = cycle + 600;
+        while (!done && cycle < deadline)
+          @(posedge clk_core);
+        if (!done)
+          fail($sformatf("malformed symbol packet of %0d data words for user %0d not taken within 600 cycles", data_words,
+                         user));
+      end
+    join
+    if (sym_accept_cycle - sym_offer_cycle > 20)
+      fail($sformatf("header of a malformed symbol packet for user %0d waited %0d cycles", user,
+                     sym_accept_cycle - sym_offer_cycle));
+  endtask
+
+  task automatic send_symbols_at_once(input logic [31:0] name, input int number, input int malformed);
+    bit done;
+    done = 1'b0;
+    fork
+      begin
+        send_symbols(name);
+        done = 1'b1;
+      end
+      begin
+        longint deadline;
+        deadline = cycle + 600;
+        while (!done && cycle < deadline)
+          @(posedge clk_core);
+        if (!done)
+          fail($sformatf("symbol packet %0d of 4 (%s) not taken within 600 cycles, after %0d malformed packets, so one of them kept its region",
+                         number, name, malformed));
+      end
+    join
+    if (sym_accept_cycle - sym_offer_cycle > 20)
+      fail($sformatf("symbol header %0d of 4 (%s) waited %0d cycles after %0d malformed packets", number, name,
+                     sym_accept_cycle - sym_offer_cycle, malformed));
+    note($sformatf("check symbol header %0d of 4 taken at once after %0d malformed packets, with %0d regions held",
+                   number, malformed, number - 1));
   endtask
 
   task automatic test_malformed();
@@ -2287,11 +2440,18 @@ module krabi_rlic_tb;
     user_d = context_user(context_entry("D   "));
     user_b = context_user(context_entry("B   "));
 
-    note("malformed symbol packets: sym_last early, late, and on the header");
+    note("malformed symbol packets (sym_last early, late, and on the header), each while one more region is held");
     malformed_symbols(entry_d, user_d, 100);
     expect_symbol_refusal(user_d, "symbol packet with sym_last on data word 100");
+    send_symbols_at_once(names[1], 1, 1);
     malformed_symbols(entry_d, user_d, 260);
     expect_symbol_refusal(user_d, "symbol packet with sym_last on data word 260");
+    send_symbols_at_once(names[2], 2, 2);
+    malformed_symbols(entry_d, user_d, 1);
+    expect_symbol_refusal(user_d, "symbol packet with sym_last on data word 1");
+    send_symbols_at_once(names[3], 3, 3);
+    malformed_symbols(entry_d, user_d, 255);
+    expect_symbol_refusal(user_d, "symbol packet with sym_last on data word 255");
     malformed_symbols(entry_d, user_d, 0);
     expect_symbol_refusal(user_d, "symbol packet with sym_last on its header");
     note("malformed command packets");
@@ -2305,6 +2465,14 @@ module krabi_rlic_tb;
     send_raw(OP_REESTIMATE, user_b, 1, 3, tags[6]);
     send_raw(OP_TIMING, 0, 0, 1, tags[7]);
     send_raw(OP_TIMING, 0, 0, 3, tags[8]);
+    cmd_gap_percent = 90;
+    send_raw(OP_CONTEXT, user_b, 5, 4, tags[15]);
+    send_raw(OP_CONTEXT, user_b, 6, 11, tags[16]);
+    send_raw(OP_CONTEXT, user_b, 3, 10, tags[17]);
+    send_raw(OP_TIMING, 0, 7, 3, tags[18]);
+    send_raw(OP_TIMING, 0, 2, 4, tags[19]);
+    cmd_gap_percent = 0;
+    send_context("B   ");
     expect_refused(tags[0], 1, 2, 3, "opcode 0");
     expect_refused(tags[1], 3, 4, 3, "opcode 5");
     expect_refused(tags[2], 5, 6, 3, "opcode 15");
@@ -2314,6 +2482,11 @@ module krabi_rlic_tb;
     expect_refused(tags[6], user_b, 1, 3, "re-estimate of 3 words");
     expect_refused(tags[7], 0, 0, 3, "timing of 1 word");
     expect_refused(tags[8], 0, 0, 3, "timing of 3 words");
+    expect_refused(tags[15], user_b, 5, 3, "context write of 4 words naming ring 5");
+    expect_refused(tags[16], user_b, 6, 3, "context write of 11 words naming ring 6");
+    expect_refused(tags[17], user_b, 3, 3, "context write of 10 words naming ring 3");
+    expect_refused(tags[18], 0, 7, 3, "timing of 3 words for ring 7");
+    expect_refused(tags[19], 0, 2, 3, "timing of 4 words for ring 2");
 
     note("two malformed packets while the status link is stalled");
     sts_hold = 1'b1;
@@ -2326,14 +2499,8 @@ module krabi_rlic_tb;
     if (packet_index_of(tags[9]) > packet_index_of(tags[10]))
       fail("refusals of malformed packets out of order");
 
-    note("the regions of the malformed symbol packets are free again: four packets are taken at once");
-    foreach (names[i]) begin
-      send_symbols(names[i]);
-      if (sym_accept_cycle - sym_offer_cycle > 20)
-        fail($sformatf("symbol header %0d of 4 waited %0d cycles, so a malformed packet kept its region", i + 1,
-                       sym_accept_cycle - sym_offer_cycle));
-    end
-    note("check four symbol headers taken at once after the malformed packets");
+    note("the regions of the malformed symbol packets are free again: the fourth packet is taken at once");
+    send_symbols_at_once(names[0], 4, 4);
 
     send_context("D   ");
     start_subframe_zero(2);

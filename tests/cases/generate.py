@@ -34,7 +34,7 @@ MAX_IMAGES = 16
 MAX_ESTIMATES = 16
 
 # the bench finds timing sets, contexts, symbol regions, images and estimates by these names
-TIMING_SETS = ["sl0", "sl1", "sl2", "sl3", "sl4", "sl5", "sl6", "sl7", "bad2", "junk"]
+TIMING_SETS = ["sl0", "sl1", "sl2", "sl3", "sl4", "sl5", "sl6", "sl7", "bad2", "junk", "pnA", "pnB", "pnF"]
 SYMBOL_USERS = ["A", "B", "C", "D", "E", "F", "G", "H", "S"]
 
 
@@ -97,6 +97,13 @@ def back_steps(state, taps, chips):
     return state
 
 
+def after_run_start(taps, chips):
+    state = model.PN_RUN_START
+    for _ in range(chips):
+        state = model.pn_step(state, taps)
+    return state
+
+
 def make_code_states(rng):
     # PI's insert flag is set at chip 0 of slot 2, and PQ's inserted zero falls on chip -4 of slot 1, which that
     # slot's lane reaches by stepping back
@@ -107,6 +114,14 @@ def make_code_states(rng):
     slot2 = sets[2]
     sets.append(model.CodeStates(model.long_code_step(slot2.long_code), slot2.pn_i, slot2.pn_q))
     sets.append(model.CodeStates(rng.getrandbits(42), rng.getrandbits(15), rng.getrandbits(15)))
+    # Chip 0 lies 5 and 20 chips after the run start, so that the lane steps back across the inserted zero once at
+    # an odd and once at an even chip for each code
+    sets.append(model.CodeStates(sets[3].long_code, after_run_start(model.PN_I_TAPS, 5),
+                                 after_run_start(model.PN_Q_TAPS, 20)))
+    sets.append(model.CodeStates(sets[1].long_code, after_run_start(model.PN_I_TAPS, 20),
+                                 after_run_start(model.PN_Q_TAPS, 5)))
+    # insert flags set on registers other than the run start, which only a timing command can give
+    sets.append(model.CodeStates(sets[1].long_code, model.PN_FLAG | 0x1A5B, model.PN_FLAG | 0x2C35))
     return sets
 
 
@@ -281,9 +296,9 @@ def run_order(stimulus):
 def run_timing(stimulus):
     run = Run(stimulus, "timing")
     run.load(0)
-    run.load(1)
+    run.load(1, states=TIMING_SETS.index("pnB"))
     run.load(2, states=TIMING_SETS.index("bad2"))
-    run.load(3)
+    run.load(3, states=TIMING_SETS.index("pnA"))
     for ring in range(4):
         run.cancel(ring, "A")
         run.image(f"t{ring}", ring)
@@ -304,6 +319,10 @@ def run_reestimate(stimulus):
     run.estimate("A2", 2, "A")
     run.estimate("G2", 2, "G")
     run.image("e2", 2)
+    run.load(7)
+    run.estimate("G7", 7, "G")
+    run.cancel(7, "G")
+    run.image("e7", 7)
     return run
 
 
@@ -317,7 +336,7 @@ def run_reset_fe(stimulus):
     run.cancel(0, "C")
     for ring in range(4):
         run.image(f"f{ring}", ring)
-    run.load(1)
+    run.load(1, states=TIMING_SETS.index("pnF"))
     run.cancel(1, "D")
     run.image("f1D", 1)
     return run
