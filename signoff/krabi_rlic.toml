@@ -26,3 +26,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*", "scan_fe_in", "scan_fe_out"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched into chains after it; the scan ports stand in the RTL with their outputs tied low"
+
+# functional ports keep their budgets in the shift mode, where both clocks run at 40 ns
+[[timing.port]]
+name = ["cmd_*", "sts_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.4]
+output_ns = [0.0, 6.4]
+
+[[timing.port]]
+name = ["dm_*", "sym_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
