@@ -1,0 +1,34 @@
+Krabi-RLIC runs
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 16 10 10 14 10 8 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - r01
+     - 7e11a19
+     - synthesis, 1 to 3 lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.178 (1 lane, ABC buffers in)
+   * - r02
+     - 3d110bf
+     - detailed placement
+     - +1.273
+     - 0.000
+     - -0.639 slow, -0.259 fast (no tree)
+     - 
+     - 
+     - 0.861
