@@ -118,3 +118,5 @@ clean:
 FORCE:
 
 .SECONDARY:
+
+include model/murphi/model.mk

@@ -338,6 +338,29 @@ Passes on one ring memory therefore run one at a time, in command order, and two
 that owns a memory is fenced, it stops at once and no further write of it reaches the memory. Its chips up to the fence may
 have been written.
 
+Slot start and the fence
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot start takes effect in the cycle after the ingress reports it, when its memory becomes filling. From that cycle on
+the pass that owns the memory gets its fence and none of its reads or writes is granted, so a refused access always
+comes with a fence. An access granted before that cycle lands in the old slot. Its chips are written again by the
+ingress, so it can't disturb the new slot. The ingress's first write to the new slot comes at least one cycle after the
+slot start.
+
+* A pass that has made its last access before the fence arrives reports done, and a later fence is ignored.
+* A queue head whose memory starts filling leaves the queue fenced instead of issuing, and so does a command that enters
+  the queue in the cycle of the fence.
+* A fence reaches only a pass that still owns the memory. A unit's ownership ends in the cycle after its status word is
+  taken, and a unit takes a new pass only once its old ownership has ended.
+
+After a context write, no later header is processed until the last context word is in the memory, so a pass never loads
+half of a write.
+
+The release bit belongs on a user's last cancel of a packet. A later cancel of the same user that issues before the
+release takes effect uses the region, and one that issues after it is refused with reason 2. With one lane this follows
+the command order. With more lanes it depends on when the passes end, so the controller must not send a cancel of the
+user after the one that carries the release bit.
+
 Cancel pass
 ~~~~~~~~~~~
 

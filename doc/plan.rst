@@ -264,3 +264,65 @@ is an ECO on the routed base database, with the clock tree, the flops and the ma
 touched, no flop added and setup met in both modes. Its constraints set the 60 ps and the 0.7 ns themselves. The base is
 built with data nets repaired toward 0.7 ns where that is cheap, and keeps whitespace along the ring port slices for the
 ECO's hold buffers, whose total stays within 8% of the standard-cell area.
+
+Protocol models
+---------------
+
+Slot ownership, command order, fences and context writes are a main job of the block, so they were model-checked in
+Murphi before the arbiter was written. ``make model`` runs both models with Rumur, outside CI, in about three and a half
+minutes. Memories are numbered from the filling one, so the ring renumbers at each slot start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Model
+     - Scope
+     - States
+     - Time
+   * - ``rlic_messages.m``
+     - Messages between the controller, ingress, decoder, queue, lanes and re-estimator, at a ring of four memories, two
+       lanes and the re-estimator. A message that a state doesn't expect is an error
+     - 3,966,864
+     - 90 s
+   * - ``rlic_arbiter_cycle.m``
+     - The arbiter pipeline cycle by cycle, with the slot table, ownership, the queue with its marks, the per-user hold
+       counts and the region table, and only the stalls and bypasses that the interface states
+     - 564,282
+     - 112 s
+
+Both check that two owners never share a memory, that no pass runs on a filling memory, that passes on one memory run
+in command order, that every command gets exactly one final status word, that a pass uses the last context written
+before its command, and that every command ends while the controller, ingress and decoder may stop at any point.
+
+Variants written as the first draft of the interface read gave these counterexamples, and the rules in Krabi-RLIC
+interface, Slot start and the fence, answer them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Case
+     - Counterexample
+   * - v1
+     - A re-estimate of the next memory to fill issues just before the slot start and reads the new slot
+   * - v2
+     - Two cancels of one user on two lanes, the first with the release bit, and the second uses a released region
+   * - v3, c2
+     - A fence that crosses a status word reaches an idle lane, or through a stale owner entry kills the lane's next pass
+   * - v4, v5
+     - A pass loads half of a context write, and without the hold rule review finding R1 returns
+   * - v6, c3
+     - A write is refused one cycle before its fence arrives, so the lane reports done with a chip missing
+   * - c1, c4
+     - A command that enters or reaches the head in the slot-start cycle runs on a filling memory
+   * - c6
+     - A region freed in the cycle its pass issues is overwritten by a new symbol packet
+
+The first RTL blocked an owner's accesses one cycle before the fence arrived, which is case c3. It was changed so that
+the block and the fence start in the same cycle.
+
+The models leave out a second user, ingress resets, interrupted slots, the subframe jump, timing commands and code-state
+validity, the demodulator, malformed packets and the status merger. The message model holds three outstanding commands
+and a queue of two, and the cycle model three commands naming the filling memory and the next two. A pass makes one
+write, and a context load is two words.

@@ -407,7 +407,8 @@ module rlic_arbiter
 
   // grants on each ring memory: ingress, owning lane, demodulator, re-estimator
   logic [7:0]       ingress_on;
-  logic [7:0]       blocked;
+  logic [7:0]       ingress_allowed;
+  logic [7:0]       owner_blocked;
   logic [7:0]       lane_read_on;
   logic [7:0]       lane_write_on;
   logic [7:0]       lane_on;
@@ -420,10 +421,12 @@ module rlic_arbiter
   always_comb begin
     for (int ring = 0; ring < RING_MEMORIES; ring++) begin
       logic [NUM_LANES-1:0] owners;
-      blocked[ring] = mem_filling[ring] || slot_start_hit[ring];
-      ingress_on[ring] = wr_valid && int'(wr_ring) == ring && blocked[ring];
-      lane_read_on[ring] = !blocked[ring] && |(owner_lane[ring] & lane_mem_read);
-      lane_write_on[ring] = !blocked[ring] && |(owner_lane[ring] & lane_mem_write);
+      ingress_allowed[ring] = mem_filling[ring] || slot_start_hit[ring];
+      // owners are blocked from the cycle their fence arrives, so a refused write always comes with a fence
+      owner_blocked[ring] = mem_filling[ring];
+      ingress_on[ring] = wr_valid && int'(wr_ring) == ring && ingress_allowed[ring];
+      lane_read_on[ring] = !owner_blocked[ring] && |(owner_lane[ring] & lane_mem_read);
+      lane_write_on[ring] = !owner_blocked[ring] && |(owner_lane[ring] & lane_mem_write);
       lane_on[ring] = lane_read_on[ring] || lane_write_on[ring];
       lane_addr[ring] = '0;
       lane_wdata[ring] = '0;
@@ -436,7 +439,7 @@ module rlic_arbiter
       end
       dm_on[ring] = dm_head_valid && int'(dm_head_addr[13:11]) == ring;
       dm_serve[ring] = dm_on[ring] && !ingress_on[ring] && !lane_on[ring];
-      reest_serve[ring] = owner_reest[ring] && reest_mem_req && !blocked[ring] && !dm_on[ring];
+      reest_serve[ring] = owner_reest[ring] && reest_mem_req && !owner_blocked[ring] && !dm_on[ring];
       ring_men[ring] = ingress_on[ring] || lane_on[ring] || dm_serve[ring] || reest_serve[ring];
       ring_wen[ring] = ingress_on[ring] || lane_write_on[ring];
       ring_ren[ring] = lane_read_on[ring] || dm_serve[ring] || reest_serve[ring];

@@ -5,8 +5,10 @@ const
   UNITS: 3;
   REGIONS: 2;
   QUEUE_DEPTH: 2;
-  PUSH_CHOICES: 12;
-  DRAIN_CYCLES: 16;
+  COMMANDS: 3;
+  NAMED_MEMORIES: 3;
+  PUSH_CHOICES: 10;
+  ACT_CHOICES: 8;
 
 type
   memory_t: 0..MEMORIES-1;
@@ -16,12 +18,12 @@ type
   queue_count_t: 0..QUEUE_DEPTH;
   hold_t: 0..QUEUE_DEPTH+UNITS;
   push_t: 0..PUSH_CHOICES;
-  drain_t: 0..DRAIN_CYCLES;
+  act_t: 0..ACT_CHOICES-1;
 
   slot_state_t: enum { slot_empty, slot_filling, slot_ready };
   kind_t: enum { kind_cancel, kind_reestimate };
   fate_t: enum { fate_issue, fate_refused, fate_fenced };
-  unit_state_t: enum { unit_idle, unit_load, unit_run, unit_report };
+  unit_state_t: enum { unit_idle, unit_load_first, unit_load_second, unit_run, unit_report };
   report_t: enum { report_done, report_fenced, report_estimates };
   parser_state_t: enum { parser_idle, parser_offered, parser_write_first, parser_write_second };
 
@@ -39,7 +41,6 @@ type
     request: boolean;
     fence: boolean;
     report: report_t;
-    replaced: boolean;
   end;
 
   owner_t: record
@@ -74,9 +75,8 @@ var
   -- commands accepted and not yet given a final status
   outstanding: hold_t;
 
-  -- controller, ingress and decoder stopped; cycles since
+  -- controller, ingress and decoder stopped
   quiet: boolean;
-  drain: drain_t;
 
 -- queries on the state at the start of a cycle
 
@@ -90,9 +90,14 @@ begin
   return units[u].state != unit_idle;
 end;
 
+function loading(u: unit_index_t): boolean;
+begin
+  return units[u].state = unit_load_first | units[u].state = unit_load_second;
+end;
+
 function reads_region(u: unit_index_t; r: region_t): boolean;
 begin
-  return is_lane(u) & (units[u].state = unit_load | units[u].state = unit_run) & units[u].region = r;
+  return is_lane(u) & (loading(u) | units[u].state = unit_run) & units[u].region = r;
 end;
 
 function region_in_use(r: region_t): boolean;
@@ -115,7 +120,7 @@ var count: hold_t;
 begin
   count := queue_count;
   for u: unit_index_t do
-    if units[u].state = unit_load then
+    if loading(u) then
       count := count + 1;
     endif;
   endfor;
@@ -150,6 +155,18 @@ begin
   else
     return false;
   endswitch;
+end;
+
+function acting(acts: act_t; u: unit_index_t): boolean;
+var rest: act_t;
+begin
+  rest := acts;
+  for v: unit_index_t do
+    if v < u then
+      rest := rest / 2;
+    endif;
+  endfor;
+  return rest % 2 = 1;
 end;
 
 function packet_possible(): boolean;
@@ -196,7 +213,14 @@ begin
   undefine units[u].region;
   units[u].request := false;
   undefine units[u].report;
-  undefine units[u].replaced;
+end;
+
+procedure end_pass(var v: unit_t; r: report_t);
+begin
+  v.state := unit_report;
+  v.report := r;
+  v.request := false;
+  undefine v.region;
 end;
 
 procedure clear_entry(i: queue_index_t);
@@ -229,24 +253,24 @@ begin
   endfor;
   outstanding := 0;
   quiet := false;
-  drain := 0;
 end;
 
 -- One rule firing is one clock cycle. Its parameters are the cycle's inputs: a slot start from the ingress,
--- a pass command from the link (0 none, 1 to 8 a cancel of memory (k-1)/2 with release bit (k-1)%2, 9 to 12 a
--- re-estimate of memory k-9), a context write header, a finished symbol packet, and for each unit whether
--- its status word is taken, its write is sent, or (re-estimator) its read is granted in this cycle. Every
--- decision reads the state as it was at the start of the cycle, and every update lands at its end.
+-- a header from the link (0 none, 1 to 6 a cancel of memory (k-1)/2 with release bit (k-1)%2, 7 to 9 a
+-- re-estimate of memory k-7, 10 a context write), a finished symbol packet, and one bit for each unit that
+-- sends a lane's write or takes a status word in this cycle. Every decision reads the state as it was at the
+-- start of the cycle, and every update lands at its end.
 
-ruleset start: boolean; push: push_t; offer: boolean; packet: boolean; act0: boolean; act1: boolean; act2: boolean do
+ruleset start: boolean; push: push_t; packet: boolean; acts: act_t do
   rule "cycle"
-    (!quiet | (!start & push = 0 & !offer & !packet))
-    & (act0 -> applicable(0)) & (act1 -> applicable(1)) & (act2 -> applicable(2))
-    & (quiet -> (act0 = applicable(0) & act1 = applicable(1) & act2 = applicable(2)))
+    (!quiet | (!finished() & !start & push = 0 & !packet))
+    & forall u: unit_index_t do
+        (acting(acts, u) -> applicable(u)) & (quiet -> acting(acts, u) = applicable(u))
+      endforall
+    & acts < ACT_CHOICES
     & (packet -> packet_possible())
-    & (push = 0 | (queue_count < QUEUE_DEPTH & parser_state = parser_idle))
-    & (!offer | parser_state = parser_idle)
-    & (!offer | push = 0)
+    & (push = 0 | (push < PUSH_CHOICES & queue_count < QUEUE_DEPTH & outstanding < COMMANDS & parser_state = parser_idle)
+       | (push = PUSH_CHOICES & parser_state = parser_idle))
   ==>
   var
     act: array [unit_index_t] of boolean;
@@ -267,14 +291,17 @@ ruleset start: boolean; push: push_t; offer: boolean; packet: boolean; act0: boo
     header_taken: boolean;
     parser_writes: boolean;
     new_units: array [unit_index_t] of unit_t;
+    was_busy: array [unit_index_t] of boolean;
+    offer: boolean;
     finals: hold_t;
     free_region: array [region_t] of boolean;
     packet_region: region_t;
     packet_taken: boolean;
   begin
-    act[0] := act0;
-    act[1] := act1;
-    act[2] := act2;
+    for u: unit_index_t do
+      act[u] := acting(acts, u);
+      was_busy[u] := busy(u);
+    endfor;
     finals := 0;
     loaded_count := 0;
 
@@ -289,7 +316,7 @@ ruleset start: boolean; push: push_t; offer: boolean; packet: boolean; act0: boo
     port_taken := false;
     undefine port_unit;
     for u: unit_index_t do
-      if !port_taken & units[u].state = unit_load & !units[u].fence then
+      if !port_taken & loading(u) & !units[u].fence then
         port_taken := true;
         port_unit := u;
       endif;
@@ -298,15 +325,16 @@ ruleset start: boolean; push: push_t; offer: boolean; packet: boolean; act0: boo
     header_taken := parser_state = parser_offered & hold = 0;
 
     -- pass command entering the queue
-    pushed := push > 0;
+    offer := push = PUSH_CHOICES;
+    pushed := push > 0 & !offer;
     if pushed then
-      if push <= 8 then
+      if push <= 2 * NAMED_MEMORIES then
         entry.kind := kind_cancel;
         entry.memory := (push - 1) / 2;
         entry.release := (push - 1) % 2 = 1;
       else
         entry.kind := kind_reestimate;
-        entry.memory := push - 9;
+        entry.memory := push - 2 * NAMED_MEMORIES - 1;
         entry.release := false;
       endif;
       if slot[entry.memory] = slot_ready then
@@ -377,55 +405,46 @@ ruleset start: boolean; push: push_t; offer: boolean; packet: boolean; act0: boo
       new_units[u] := units[u];
       switch units[u].state
       case unit_idle:
-      case unit_load:
+      case unit_load_first, unit_load_second:
         if units[u].fence & !owner[units[u].memory].fenced then
           error "a fence for another memory reached a loading unit";
         endif;
         if units[u].fence then
           loaded_count := loaded_count + 1;
-          new_units[u].state := unit_report;
-          new_units[u].report := report_fenced;
+          end_pass(new_units[u], report_fenced);
         elsif port_taken & port_unit = u then
           if parser_state = parser_write_first | parser_state = parser_write_second then
             error "a pass loaded context that is being written";
           endif;
-          loaded_count := loaded_count + 1;
-          new_units[u].state := unit_run;
+          if units[u].state = unit_load_first then
+            new_units[u].state := unit_load_second;
+          else
+            loaded_count := loaded_count + 1;
+            new_units[u].state := unit_run;
+          endif;
         endif;
       case unit_run:
         if units[u].fence & !owner[units[u].memory].fenced then
           error "a fence for another memory reached a running unit";
         endif;
         if units[u].fence then
-          new_units[u].state := unit_report;
-          new_units[u].report := report_fenced;
-          new_units[u].request := false;
+          end_pass(new_units[u], report_fenced);
         elsif is_lane(u) then
           if units[u].request then
             if blocked(u) then
               error "a lane write was refused in a cycle without its fence";
             endif;
-            if units[u].replaced then
-              error "a lane write reached the slot that replaced its own";
-            endif;
             if !regions[units[u].region].valid then
               error "a lane read a region that was freed";
             endif;
-            new_units[u].state := unit_report;
-            new_units[u].report := report_done;
-            new_units[u].request := false;
+            end_pass(new_units[u], report_done);
           elsif act[u] then
             new_units[u].request := true;
           endif;
         else
           if units[u].request then
             if !blocked(u) then
-              if units[u].replaced then
-                error "a re-estimate read the slot that replaced its own";
-              endif;
-              new_units[u].state := unit_report;
-              new_units[u].report := report_estimates;
-              new_units[u].request := false;
+              end_pass(new_units[u], report_estimates);
             endif;
           else
             new_units[u].request := true;
@@ -463,10 +482,9 @@ ruleset start: boolean; push: push_t; offer: boolean; packet: boolean; act0: boo
       endif;
     endfor;
     if issued then
-      units[issue_unit].state := unit_load;
+      units[issue_unit].state := unit_load_first;
       units[issue_unit].memory := queue[0].memory;
       units[issue_unit].request := false;
-      units[issue_unit].replaced := false;
       if is_lane(issue_unit) then
         units[issue_unit].region := issue_region;
       endif;
@@ -475,7 +493,7 @@ ruleset start: boolean; push: push_t; offer: boolean; packet: boolean; act0: boo
     -- end of cycle: ownership; an owner whose unit was idle at the start of the cycle is cleared
     for m: memory_t do
       if owner[m].valid then
-        if !busy(owner[m].unit) then
+        if !was_busy[owner[m].unit] then
           owner[m].valid := false;
           undefine owner[m].unit;
           owner[m].fenced := false;
@@ -556,11 +574,6 @@ ruleset start: boolean; push: push_t; offer: boolean; packet: boolean; act0: boo
 
     -- end of cycle: slot table
     if start then
-      for u: unit_index_t do
-        if busy(u) & units[u].memory = next then
-          units[u].replaced := true;
-        endif;
-      endfor;
       if has_filling then
         slot[0] := slot_ready;
         advance_ring();
@@ -568,22 +581,24 @@ ruleset start: boolean; push: push_t; offer: boolean; packet: boolean; act0: boo
       slot[0] := slot_filling;
       has_filling := true;
     endif;
-
-    -- drain check
-    if quiet & !finished() then
-      if drain = DRAIN_CYCLES then
-        error "commands did not finish with the inputs stopped";
-      endif;
-      drain := drain + 1;
-    endif;
   endrule;
 endruleset;
+
+-- With the inputs stopped every status word is taken at once, so the cycles are deterministic. A cycle that
+-- changes nothing before every command has finished is reported as a deadlock.
 
 rule "environment stops"
   !quiet
 ==>
 begin
   quiet := true;
+endrule;
+
+rule "environment resumes"
+  quiet & finished()
+==>
+begin
+  quiet := false;
 endrule;
 
 -- invariants
@@ -607,7 +622,7 @@ invariant "an owner is busy on the memory it owns or was idled this cycle"
 
 invariant "an unfenced pass owns a ready memory"
   forall u: unit_index_t do
-    (units[u].state = unit_load | units[u].state = unit_run) & !owner[units[u].memory].fenced
+    (loading(u) | units[u].state = unit_run) & !owner[units[u].memory].fenced
     -> slot[units[u].memory] = slot_ready
   endforall;
 
@@ -636,7 +651,7 @@ cover "a fence reaches a unit that has finished"
   exists u: unit_index_t do units[u].state = unit_report & units[u].report != report_fenced & units[u].fence endexists;
 
 cover "a unit is fenced while it loads its context"
-  exists u: unit_index_t do units[u].state = unit_load & units[u].fence endexists;
+  exists u: unit_index_t do loading(u) & units[u].fence endexists;
 
 cover "a context write header waits for a load"
   parser_state = parser_offered & hold > 0;
@@ -644,8 +659,17 @@ cover "a context write header waits for a load"
 cover "an owner is cleared a cycle after its unit went idle"
   exists m: memory_t do owner[m].valid & !busy(owner[m].unit) endexists;
 
-cover "a full queue with all three units busy"
-  queue_count = QUEUE_DEPTH & forall u: unit_index_t do busy(u) endforall;
+cover "a full queue"
+  queue_count = QUEUE_DEPTH;
+
+cover "two lanes busy"
+  forall u: unit_index_t do is_lane(u) -> busy(u) endforall;
+
+cover "a lane and the re-estimator busy"
+  busy(0) & busy(LANES);
 
 cover "a released region is still read"
   exists r: region_t do regions[r].released & region_in_use(r) endexists;
+
+cover "all three units busy"
+  forall u: unit_index_t do busy(u) endforall;

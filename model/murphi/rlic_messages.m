@@ -730,7 +730,7 @@ invariant "a region in use stays valid for its user"
     & (regions[r].readers > 0 -> regions[r].valid)
   endforall;
 
--- with the environment stopped every command must finish, so a stuck state is a deadlock
+-- with the environment stopped every command must finish, so a state without a way on is a deadlock
 
 rule "environment stops"
   !quiet
@@ -739,10 +739,11 @@ begin
   quiet := true;
 endrule;
 
-rule "every command finished"
+rule "environment resumes"
   quiet & !offer_valid & forall t: tag_t do commands[t].phase = phase_free endforall
 ==>
 begin
+  quiet := false;
 endrule;
 
 -- situations the run must reach
