@@ -120,3 +120,4 @@ FORCE:
 .SECONDARY:
 
 include model/murphi/model.mk
+include signoff.mk

@@ -392,6 +392,17 @@ def run_malformed(stimulus):
     return run
 
 
+def run_fence(stimulus):
+    run = Run(stimulus, "fence")
+    run.load(2)
+    run.load(6)
+    run.cancel(2, "A")
+    run.cancel(6, "B")
+    run.image("fA2", 2)
+    run.image("fB6", 6)
+    return run
+
+
 def run_workload(stimulus):
     run = Run(stimulus, "workload")
     for ring in range(4):
@@ -413,7 +424,7 @@ def run_workload(stimulus):
     return run
 
 
-RUNS = [run_workload, run_cancel, run_order, run_timing, run_reestimate, run_reset_fe, run_reset_core, run_reset_both,
+RUNS = [run_workload, run_cancel, run_order, run_timing, run_fence, run_reestimate, run_reset_fe, run_reset_core, run_reset_both,
         run_backpressure, run_malformed]
 
 

@@ -1,0 +1,3 @@
+read_db $::env(VIEW_DB)
+
+write_verilog $::env(VIEW_NETLIST)

@@ -1,0 +1,176 @@
+OWN := build/own
+OWN_REPORTS := $(OWN)/reports
+VIEWS := build/views
+SIGNOFF_OUT := build/signoff/$(TOP)
+FINAL_ODB ?= $(BUILD)/6_final.odb
+FINAL_GDS ?= $(BUILD)/6_final.gds
+SYNTH_NETLIST ?= $(BUILD)/1_synth.v
+FINAL_NETLIST := $(VIEWS)/$(TOP).v
+SCAN_CHAINS ?= $(BUILD)/5_1_scan_chains.json
+HOLD_LIMIT_PCT ?= 6
+OWN_TIMEOUT ?= 7200
+CORNERS := slow typ fast
+CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# Sign-off writes its extracted parasitics for each corner, % standing for the
+# corner's name. After 'make views' its own extraction can be named instead.
+PARASITICS ?= $(SIGNOFF_OUT)/parasitics/%.spef
+
+OWN_CHECKS := own-four-state own-scan-shift own-clock-slew own-clock-tree own-utilization own-hold-buffers
+OWN_OPENROAD := timeout $(OWN_TIMEOUT) $(OPENROAD)
+OWN_PYTHON := timeout $(OWN_TIMEOUT) openroad -python -no_init -exit
+OWN_SESSION := env DESIGN=$(FINAL_ODB) PARASITICS='$(PARASITICS)' $(OWN_OPENROAD)
+SLEW_RUNS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+
+.PHONY: signoff own-checks own-selftest views $(OWN_CHECKS) $(foreach run,$(SLEW_RUNS),own-clock-slew-$(run)) \
+  $(foreach corner,$(CORNERS),own-clock-tree-$(corner))
+
+# own logs, which the flow stages that these rules depend on keep apart from
+own-%: private LOGS = $(OWN)/logs
+$(VIEWS)/%: private LOGS = $(OWN)/logs
+
+# The command and every own check run, each to its end, before the verdict.
+signoff: $(FINAL_GDS)
+	@mkdir -p $(OWN)/logs
+	@status=0; \
+	  signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 12 || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  if [ $$status -ne 0 ]; then echo "signoff: the command or an own check failed"; fi; \
+	  exit $$status
+
+own-checks:
+	@mkdir -p $(OWN_REPORTS)
+	@rm -f $(OWN_REPORTS)/*.txt
+	@status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	  echo "own checks:"; \
+	  for report in four_state scan_shift $(addprefix clock_slew_,$(SLEW_RUNS)) $(addprefix clock_tree_,$(CORNERS)) \
+	      utilization hold_buffers; do \
+	    if [ -s $(OWN_REPORTS)/$$report.txt ]; then echo "  $$(tail -n 1 $(OWN_REPORTS)/$$report.txt)"; \
+	    else echo "  $$report: FAIL, no report (see $(OWN)/logs)"; status=1; fi; \
+	  done; \
+	  exit $$status
+
+# four-state simulation of the synthesized netlist
+own-four-state: $(SYNTH_NETLIST)
+	@mkdir -p $(OWN_REPORTS)
+	$(call run,four_state,$(PYTHON) scripts/four_state_sim.py $(SYNTH_NETLIST) --out $(OWN)/four_state \
+	  --report $(OWN_REPORTS)/four_state.txt)
+	@tail -n 1 $(OWN_REPORTS)/four_state.txt
+
+# scan shift through every chain of the final netlist, as the stitching described it
+own-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(OWN_REPORTS)
+	$(call run,scan_shift,$(PYTHON) scripts/scan_shift_sim.py $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(OWN)/scan_shift --report $(OWN_REPORTS)/scan_shift.txt)
+	@tail -n 1 $(OWN_REPORTS)/scan_shift.txt
+
+# slew at every clock-tree pin, in each mode at each corner
+own-clock-slew: $(foreach run,$(SLEW_RUNS),own-clock-slew-$(run))
+
+define clock_slew
+own-clock-slew-$(1)_$(2): $$(FINAL_ODB)
+	@mkdir -p $$(OWN_REPORTS)
+	$$(call run,clock_slew_$(1)_$(2),env MODE=$(1) CORNER=$(2) SDC=constraints/$$(TOP)_$(1).sdc \
+	  REPORT=$$(OWN_REPORTS)/clock_slew_$(1)_$(2).txt $$(OWN_SESSION) scripts/clock_slew.tcl)
+	@tail -n 1 $$(OWN_REPORTS)/clock_slew_$(1)_$(2).txt
+endef
+$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call clock_slew,$(mode),$(corner)))))
+
+# insertion delay, skew, port registers and the ring memories' lead, in func
+own-clock-tree: $(foreach corner,$(CORNERS),own-clock-tree-$(corner))
+
+define clock_tree
+own-clock-tree-$(1): $$(FINAL_ODB)
+	@mkdir -p $$(OWN_REPORTS)
+	$$(call run,clock_tree_$(1),env CORNER=$(1) SDC=$$(FUNC_SDC) REPORT=$$(OWN_REPORTS)/clock_tree_$(1).txt \
+	  $$(OWN_SESSION) scripts/clock_tree_report.tcl)
+	@tail -n 1 $$(OWN_REPORTS)/clock_tree_$(1).txt
+endef
+$(foreach corner,$(CORNERS),$(eval $(call clock_tree,$(corner))))
+
+own-utilization: $(FINAL_ODB)
+	@mkdir -p $(OWN_REPORTS)
+	$(call run,utilization,$(OWN_PYTHON) scripts/utilization.py $(FINAL_ODB) \
+	  --report $(OWN_REPORTS)/utilization.txt)
+	@tail -n 1 $(OWN_REPORTS)/utilization.txt
+
+# HOLD_LIMIT_PCT is 6 for the base revision and 8 for the ECO's database
+own-hold-buffers: $(FINAL_ODB)
+	@mkdir -p $(OWN_REPORTS)
+	$(call run,hold_buffers,$(OWN_PYTHON) scripts/hold_buffers.py $(FINAL_ODB) \
+	  --limit-pct $(HOLD_LIMIT_PCT) --report $(OWN_REPORTS)/hold_buffers.txt)
+	@tail -n 1 $(OWN_REPORTS)/hold_buffers.txt
+
+# Each own check must reject its bad input, failing for the stated reason, and
+# accept the good one beside it.
+SELFTEST := $(OWN)/selftest
+SELFTEST_SESSION = env PARASITICS=tests/cases/clock_tree.spef SDC=$(FUNC_SDC) MODE=func $(OWN_OPENROAD)
+
+define rejects
+	@mkdir -p $(SELFTEST)
+	@if $(2) > $(SELFTEST)/$(1).txt 2>&1; then cat $(SELFTEST)/$(1).txt; echo "$(1): passed its bad input"; exit 1; fi
+	@grep -q '$(strip $(3))' $(SELFTEST)/$(1).txt || \
+	  { cat $(SELFTEST)/$(1).txt; echo "$(1): failed for another reason"; exit 1; }
+	@echo "$(1): rejected, $$(grep -m 1 '$(strip $(3))' $(SELFTEST)/$(1).txt)"
+endef
+
+define accepts
+	@mkdir -p $(SELFTEST)
+	@$(2) > $(SELFTEST)/$(1).txt 2>&1 || { cat $(SELFTEST)/$(1).txt; echo "$(1): failed its good input"; exit 1; }
+	@echo "$(1): accepted"
+endef
+
+own-selftest:
+	$(call rejects,four_state_unreset,$(PYTHON) scripts/four_state_sim.py tests/cases/four_state_unreset.v \
+	  --out $(SELFTEST)/four_state_unreset,FAIL cmd_ready is x)
+	$(call accepts,four_state_reset,$(PYTHON) scripts/four_state_sim.py tests/cases/four_state_reset.v \
+	  --out $(SELFTEST)/four_state_reset)
+	$(call rejects,scan_chains_broken,$(PYTHON) scripts/scan_shift_sim.py tests/cases/scan_chains_broken.v \
+	  --out $(SELFTEST)/scan_chains_broken,FAIL chain scan_in\[5\] -> scan_out\[5\]: traced 3 flops)
+	$(call accepts,scan_chains,$(PYTHON) scripts/scan_shift_sim.py tests/cases/scan_chains.v \
+	  --chains tests/cases/scan_chains.json --out $(SELFTEST)/scan_chains)
+	$(call rejects,clock_tree_gate_unbuffered,env DESIGN=tests/cases/clock_tree_gate_unbuffered.v CORNER=typ \
+	  REPORT=$(SELFTEST)/clock_slew_unbuffered.txt $(SELFTEST_SESSION) scripts/clock_slew.tcl,\
+	  FAIL 31 clock pins over 0.150 ns)
+	$(call accepts,clock_tree_slew,env DESIGN=tests/cases/clock_tree.v CORNER=typ \
+	  REPORT=$(SELFTEST)/clock_slew_good.txt $(SELFTEST_SESSION) scripts/clock_slew.tcl)
+	$(call rejects,clock_tree_memory_late,env DESIGN=tests/cases/clock_tree_memory_late.v CORNER=slow \
+	  REPORT=$(SELFTEST)/clock_tree_late.txt $(SELFTEST_SESSION) scripts/clock_tree_report.tcl,\
+	  FAIL g_ring\[0\].u_ring.u_macro leads its port slice by 0.000)
+	$(call accepts,clock_tree_lead,env DESIGN=tests/cases/clock_tree.v CORNER=slow \
+	  REPORT=$(SELFTEST)/clock_tree_good.txt $(SELFTEST_SESSION) scripts/clock_tree_report.tcl)
+	$(call rejects,utilization_over,$(OWN_PYTHON) scripts/utilization.py \
+	  tests/cases/utilization_over.def,FAIL utilization 70.8% is above 60%)
+	$(call accepts,utilization_fits,$(OWN_PYTHON) scripts/utilization.py tests/cases/utilization_fits.def)
+	$(call rejects,hold_buffers_over,$(OWN_PYTHON) scripts/hold_buffers.py \
+	  tests/cases/hold_buffers_over.def,FAIL hold buffers take 7.40%)
+	$(call accepts,hold_buffers_fit,$(OWN_PYTHON) scripts/hold_buffers.py tests/cases/hold_buffers_fit.def)
+	$(call accepts,hold_buffers_eco_limit,$(OWN_PYTHON) scripts/hold_buffers.py --limit-pct 8 \
+	  tests/cases/hold_buffers_over.def)
+
+# hand-off views
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(FINAL_NETLIST) $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+  $(foreach name,$(CORNER_NAMES),$(VIEWS)/$(TOP)_$(name).lib $(VIEWS)/$(TOP)_$(name).spef)
+
+$(VIEWS)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef: scripts/views_layout.tcl $(FINAL_ODB)
+	@mkdir -p $(VIEWS)
+	$(call run,view_lef,env VIEW_DB=$(FINAL_ODB) VIEW_LEF=$@ $(OWN_OPENROAD) scripts/views_layout.tcl)
+
+$(FINAL_NETLIST): scripts/write_netlist.tcl $(FINAL_ODB)
+	@mkdir -p $(VIEWS)
+	$(call run,view_netlist,env VIEW_DB=$(FINAL_ODB) VIEW_NETLIST=$@ $(OWN_OPENROAD) scripts/write_netlist.tcl)
+
+# each corner in a session of its own, so that no view takes another's figures
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: scripts/views_timing.tcl scripts/sta_setup.tcl $(FUNC_SDC) $(FINAL_ODB)
+	@mkdir -p $(VIEWS) $(OWN)/views
+	$(call run,view_timing_$*,env CORNER=$(firstword $(subst _, ,$*)) VIEW_DB=$(FINAL_ODB) \
+	  VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef VIEW_LIBERTY=$(VIEWS)/$(TOP)_$*.lib VIEW_SDC=$(OWN)/views/$(TOP)_$*.sdc \
+	  $(OWN_OPENROAD) scripts/views_timing.tcl)
