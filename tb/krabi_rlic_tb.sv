@@ -398,6 +398,10 @@ module krabi_rlic_tb;
   int dm_histogram [DM_LATENCY_LIMIT + 1];
   int dm_max_latency;
   int dm_stall_percent;
+  bit dm_trace;
+  int trace_address [$];
+  logic [63:0] trace_data [$];
+  longint trace_cycle [$];
 
   function automatic string latency_histogram();
     string text;
@@ -428,6 +432,11 @@ module krabi_rlic_tb;
           dm_max_latency = latency;
         dm_buffer[address & 2047] = dm_rsp_data;
         dm_filled[address & 2047] = 1'b1;
+        if (dm_trace) begin
+          trace_address.push_back(address);
+          trace_data.push_back(dm_rsp_data);
+          trace_cycle.push_back(cycle);
+        end
       end
       if (dm_outstanding_addr.size() > 0 && cycle - dm_outstanding_cycle[0] >= DM_LATENCY_LIMIT)
         fail_now($sformatf("demodulator read of ring %0d chip %0d not answered within %0d cycles",
@@ -805,6 +814,39 @@ module krabi_rlic_tb;
       end
   endtask
 
+  // reads chips 0 and 2047 in turn, one request a cycle, and keeps every response with its cycle
+  task automatic poll_ends(input int ring, input int count);
+    wait (!dm_lock);
+    dm_lock = 1'b1;
+    trace_address.delete();
+    trace_data.delete();
+    trace_cycle.delete();
+    dm_trace = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      drive_point();
+      dm_req_valid = 1'b1;
+      dm_req_addr = {3'(ring), i % 2 ? 11'd2047 : 11'd0};
+      forever begin
+        @(negedge clk_core);
+        if (dm_req_ready === 1'b1 && rst_core_n === 1'b1)
+          break;
+      end
+    end
+    drive_point();
+    dm_req_valid = 1'b0;
+    wait_core(DM_LATENCY_LIMIT + 2);
+    dm_trace = 1'b0;
+    dm_lock = 1'b0;
+  endtask
+
+  // response cycle of the first polled read of a chip that returns the word, or -1
+  function automatic longint first_seen(input int chip, input logic [63:0] word);
+    for (int i = 0; i < trace_cycle.size(); i++)
+      if ((trace_address[i] & 2047) == chip && trace_data[i] === word)
+        return trace_cycle[i];
+    return -1;
+  endfunction
+
   task automatic read_ring(input int ring);
     bit aborted;
     dm_read(ring, 0, SLOT_CHIPS, aborted);
@@ -1138,6 +1180,7 @@ module krabi_rlic_tb;
   int fe_trigger_slot;
   int fe_trigger_sample;
   event fe_trigger;
+  realtime fe_start_time [int];
 
   function automatic int fe_push(input int source, input int tag, input bit subframe, input int samples);
     fe_source_queue.push_back(source);
@@ -1173,8 +1216,10 @@ module krabi_rlic_tb;
         fe_data = fe_sample % 2 ? word[63:32] : word[31:0];
         fe_slot_start = fe_sample == 0;
         fe_subframe_start = fe_sample == 0 && subframe;
-        if (fe_sample == 0)
+        if (fe_sample == 0) begin
+          fe_start_time[fe_started] = $realtime;
           fe_started++;
+        end
         if (fe_started - 1 == fe_trigger_slot && fe_sample == fe_trigger_sample)
           -> fe_trigger;
         fe_sample++;
@@ -1776,6 +1821,306 @@ module krabi_rlic_tb;
     read_ring(1);
     check_source(1, FORMULA, 69, 0, SLOT_CHIPS, "samples of the slot that returned to ring 1");
     expect_quiet("after the fences");
+
+    fence_sweep();
+    expect_quiet("after the fence sweep");
+  endtask
+
+  // fence sweep
+
+  localparam int SWEEP_POINTS = 25;
+  localparam int SWEEP_SHORT = 1500;
+  localparam int SWEEP_FIRST = 2;
+  localparam int SWEEP_SECOND = 6;
+  localparam int SWEEP_MIDWAY = 9500;
+
+  bit sweep_second_status;
+  bit sweep_second_ended;
+  longint sweep_second_status_cycle;
+
+  // One ring cycle: a full slot in ring 2, three short slots, a full slot in ring 6 and three short slots. The short
+  // slots are never ready, and their length sets the ring's return to ring 2 about one pass after ring 2 is ready.
+  function automatic int sweep_push_cycle(input int point);
+    int first_short;
+    void'(fe_push(SWEEP_FIRST, 0, 1'b0, SLOT_SAMPLES));
+    first_short = fe_push(FORMULA, 300 + 8 * point, 1'b0, SWEEP_SHORT);
+    void'(fe_push(FORMULA, 301 + 8 * point, 1'b0, SWEEP_SHORT));
+    void'(fe_push(FORMULA, 302 + 8 * point, 1'b0, SWEEP_SHORT));
+    void'(fe_push(SWEEP_SECOND, 0, 1'b0, SLOT_SAMPLES));
+    for (int i = 0; i < 3; i++)
+      void'(fe_push(FORMULA, 303 + i + 8 * point, 1'b0, SWEEP_SHORT));
+    return first_short;
+  endfunction
+
+  function automatic longint cycle_at(input realtime when);
+    return cycle + longint'($floor((when - core_edge_time) / core_period));
+  endfunction
+
+  task automatic sweep_second_pass(input int tag, input int point);
+    int index;
+    string what;
+    what = $sformatf("cancel of ring %0d queued behind the fence at sweep point %0d", SWEEP_SECOND, point);
+    wait_packet(MATCH_TAG, tag, 4 * PASS_LIMIT, what, index);
+    check_header(index, STS_DONE, context_user(context_entry("B   ")), SWEEP_SECOND, what);
+    sweep_second_status = 1'b1;
+    sweep_second_status_cycle = packet_cycle[index];
+    read_ring(SWEEP_SECOND);
+    check_image(SWEEP_SECOND, "fB6 ");
+    sweep_second_ended = 1'b1;
+  endtask
+
+  task automatic check_first_chips(input int point);
+    int base;
+    base = image_base("fA2 ");
+    for (int n = 0; n < 1024; n++)
+      if (dm_buffer[n] !== expected[base + n])
+        fail($sformatf("sweep point %0d: ring 2 chip %0d, which the pass has passed, differs from model image 'fA2': %s",
+                       point, n, describe_word(expected[base + n], dm_buffer[n])));
+  endtask
+
+  // a fenced pass leaves the model's residual up to some chip and the received samples after it
+  task automatic check_fenced_tail(input int point, output int written);
+    int base;
+    bit in_prefix;
+    base = image_base("fA2 ");
+    in_prefix = 1'b1;
+    written = 1024;
+    for (int n = 1024; n < SLOT_CHIPS; n++) begin
+      if (in_prefix && dm_buffer[n] === expected[base + n])
+        written = n + 1;
+      else if (dm_buffer[n] === source_word(SWEEP_FIRST, 0, n))
+        in_prefix = 1'b0;
+      else
+        fail($sformatf("sweep point %0d: fenced pass left ring 2 chip %0d neither the model's residual after chip %0d nor the received sample: %s",
+                       point, n, written - 1, describe_word(source_word(SWEEP_FIRST, 0, n), dm_buffer[n])));
+    end
+  endtask
+
+  // The cancel of ring 2 is sent so that its nominal last write falls at a set offset from the first write of the slot
+  // that returns to ring 2. Behind it wait a cancel of ring 6 and, in turn, a re-estimate or a cancel of ring 2. The
+  // status link is held from late in the pass until a few cycles before the slot start.
+  task automatic fence_sweep();
+    int short_start;
+    int first_tag;
+    int second_tag;
+    int third_tag;
+    int echo_first;
+    int echo_second;
+    int index;
+    int target;
+    int offset;
+    int written;
+    int cycles;
+    int done_count;
+    int fenced_count;
+    int lowest_done;
+    int highest_fenced;
+    bit done;
+    bit release_region;
+    string outcome;
+    string queued;
+    string queued_outcome;
+    logic [63:0] word;
+    longint lane_delay;
+    longint chip0_delay;
+    longint predicted_chip0;
+    longint send_cycle;
+    longint accept;
+    longint status_release;
+    longint chip0;
+    longint last_write;
+    longint poll_start;
+    longint deadline;
+    string what;
+
+    note($sformatf("v6, c3: slot start of ring 2 swept over %0d offsets around a cancel's last write, with v1, c1 and c4 queued behind and v3, c2 at the status link",
+                   SWEEP_POINTS - 1));
+    if (expected[image_base("fA2 ")] === source_word(SWEEP_FIRST, 0, 0)
+        || expected[image_base("fA2 ") + SLOT_CHIPS - 1] === source_word(SWEEP_FIRST, 0, SLOT_CHIPS - 1))
+      fail("model image 'fA2' equals the received slot at chip 0 or 2047, so the sweep cannot time the fence");
+    send_symbols("C   ");
+    send_timing(SWEEP_FIRST, "sl2 ", echo_first);
+    short_start = sweep_push_cycle(0);
+    lane_delay = PASS_LIMIT + 300;
+    chip0_delay = 0;
+    done_count = 0;
+    fenced_count = 0;
+    lowest_done = 1000;
+    highest_fenced = -1000;
+    sweep_second_status = 1'b1;
+    sweep_second_ended = 1'b1;
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      int next_short;
+      next_short = sweep_push_cycle(point + 1);
+      release_region = point == SWEEP_POINTS - 1;
+
+      wait_started(short_start + 2);
+      if (untaken_packet(echo_first, STS_ECHO) < 0)
+        fail($sformatf("sweep point %0d: no timing echo for ring 2", point));
+      send_timing(SWEEP_SECOND, "sl6 ", echo_second);
+
+      target = point == 0 ? 0 : point - 12;
+      predicted_chip0 = cycle_at(fe_start_time[short_start] + real'(6 * SWEEP_SHORT + SLOT_SAMPLES) * fe_period)
+                        + chip0_delay;
+      send_cycle = predicted_chip0 - lane_delay - target;
+      if (cycle > send_cycle - 2)
+        fail($sformatf("sweep point %0d: cycle %0d is past the cycle %0d at which the cancel of ring 2 must be sent", point,
+                       cycle, send_cycle));
+      while (cycle < send_cycle - 1)
+        @(posedge clk_core);
+      if (!sweep_second_status)
+        fail($sformatf("sweep point %0d: the cancel of ring 6 from the point before has not ended", point));
+      send_cancel("A   ", SWEEP_FIRST, 1'b0, first_tag);
+      accept = tag_accept_cycle[first_tag];
+
+      while (cycle < accept + SWEEP_MIDWAY)
+        @(posedge clk_core);
+      read_chips(SWEEP_FIRST, 0, 1024);
+      check_first_chips(point);
+
+      wait_started(short_start + 4);
+      if (untaken_packet(echo_second, STS_ECHO) < 0)
+        fail($sformatf("sweep point %0d: no timing echo for ring 6", point));
+      if (release_region) begin
+        note("c6: user D's symbol header waits for a region while the cancel of ring 6 with the release bit issues");
+        fork
+          send_symbols("D   ");
+        join_none
+        wait_core(20);
+        if (!sym_waiting)
+          fail("symbol header of user D accepted with all four regions held");
+      end
+      while (!sweep_second_ended)
+        @(posedge clk_core);
+      sweep_second_status = 1'b0;
+      sweep_second_ended = 1'b0;
+      if (point % 2 == 0) begin
+        send_cancel("B   ", SWEEP_SECOND, release_region, second_tag);
+        send_reestimate("C   ", SWEEP_FIRST, third_tag);
+      end else begin
+        send_cancel("E   ", SWEEP_FIRST, 1'b0, third_tag);
+        send_cancel("B   ", SWEEP_SECOND, release_region, second_tag);
+      end
+      fork
+        sweep_second_pass(second_tag, point);
+      join_none
+
+      wait_started(short_start + 6);
+      send_timing(SWEEP_FIRST, "sl2 ", echo_first);
+      while (cycle < accept + PASS_FLOOR - 500)
+        @(posedge clk_core);
+      sts_hold = 1'b1;
+      status_release = predicted_chip0 - 4 + (point / 2) % 4;
+      fork
+        begin
+          while (cycle < status_release)
+            @(posedge clk_core);
+          sts_hold = 1'b0;
+        end
+      join_none
+      poll_start = point == 0 ? accept + PASS_FLOOR - 100 : predicted_chip0 - 40;
+      while (cycle < poll_start)
+        @(posedge clk_core);
+      poll_ends(SWEEP_FIRST, int'(predicted_chip0 - poll_start) + (point == 0 ? 120 : 40));
+      chip0 = first_seen(0, source_word(SWEEP_FIRST, 0, 0));
+      last_write = first_seen(SLOT_CHIPS - 1, expected[image_base("fA2 ") + SLOT_CHIPS - 1]);
+      if (chip0 < 0)
+        fail($sformatf("sweep point %0d: chip 0 of the slot that returns to ring 2 not seen in %0d reads from cycle %0d",
+                       point, trace_cycle.size(), poll_start));
+
+      what = $sformatf("cancel of ring 2 at sweep point %0d", point);
+      wait_packet(MATCH_TAG, first_tag, 4 * PASS_LIMIT, what, index);
+      word = packet_word[index][0];
+      done = word[63:60] == 4'(STS_DONE);
+      if (!done && word[63:60] != 4'(STS_FENCED))
+        fail($sformatf("%s neither done nor fenced: %s", what, describe_packet(index)));
+      check_header(index, int'(word[63:60]), context_user(context_entry("A   ")), SWEEP_FIRST, what);
+      read_chips(SWEEP_FIRST, 1024, 1024);
+
+      if (done) begin
+        cycles = int'(word[15:0]);
+        if (cycles > PASS_LIMIT || cycles < PASS_FLOOR)
+          fail($sformatf("%s reports %0d cycles", what, cycles));
+        if (last_write < 0)
+          fail($sformatf("%s reported done, but no polled read of chip 2047 saw its residual", what));
+        if (last_write >= chip0)
+          fail($sformatf("%s reported done, but chip 2047 took its residual in cycle %0d, not before chip 0 of the new slot (cycle %0d)",
+                         what, last_write, chip0));
+        for (int n = 1024; n < SLOT_CHIPS; n++)
+          if (dm_buffer[n] !== expected[image_base("fA2 ") + n])
+            fail($sformatf("%s reported done but ring 2 chip %0d differs from model image 'fA2': %s", what, n,
+                           describe_word(expected[image_base("fA2 ") + n], dm_buffer[n])));
+        if (point == 0) begin
+          lane_delay = last_write - accept;
+          chip0_delay = chip0 - predicted_chip0;
+        end
+        offset = int'(chip0 - last_write);
+        done_count++;
+        if (point > 0 && offset < lowest_done)
+          lowest_done = offset;
+        written = SLOT_CHIPS;
+      end else begin
+        if (point == 0)
+          fail("sweep calibration: the cancel of ring 2 sent a whole pass before the slot start was fenced");
+        check_fenced_tail(point, written);
+        offset = int'(chip0 - accept - lane_delay);
+        if (written == SLOT_CHIPS)
+          fail($sformatf("%s fenced after writing every chip", what));
+        if (accept + lane_delay - 8 * (SLOT_CHIPS - written) > chip0 + 2)
+          fail($sformatf("%s wrote chip %0d, which the pass reaches %0d cycles after chip 0 of the new slot was seen, so after the fence",
+                         what, written - 1, accept + lane_delay - 8 * (SLOT_CHIPS - written) - chip0));
+        fenced_count++;
+        if (offset > highest_fenced)
+          highest_fenced = offset;
+      end
+
+      queued = "cancel";
+      if (point % 2 == 0)
+        queued = "re-estimate";
+      what = $sformatf("%s of ring 2 queued behind the pass at sweep point %0d", queued, point);
+      wait_packet(MATCH_TAG, third_tag, 4 * PASS_LIMIT, what, index);
+      word = packet_word[index][0];
+      if (word[63:60] == 4'(STS_FENCED))
+        check_header(index, STS_FENCED, int'(word[51:46]), SWEEP_FIRST, what);
+      else if (!(word[63:60] == 4'(STS_REFUSED) && word[35:32] == 4'd1))
+        fail($sformatf("%s neither fenced nor refused with reason 1: %s", what, describe_packet(index)));
+      if (word[63:60] == 4'(STS_FENCED) && word[39] != (point % 2 == 0))
+        fail($sformatf("%s: fenced word has bit 39 = %b", what, word[39]));
+
+      outcome = "fenced";
+      if (done)
+        outcome = "done";
+      queued_outcome = "refused";
+      if (word[63:60] == 4'(STS_FENCED))
+        queued_outcome = "fenced";
+      note($sformatf("check sweep point %0d: pass %s, new slot's first write %0d cycles after the pass's last write (nominal if fenced), %0d chips of 2048 as the model, no write after the fence, status released %0d cycles before that write, queued %s %s",
+                     point, outcome, offset, written, chip0 - status_release, queued, queued_outcome));
+      short_start = next_short;
+    end
+
+    deadline = cycle + 4 * PASS_LIMIT;
+    while (!sweep_second_ended || sym_waiting) begin
+      if (cycle > deadline)
+        fail("symbol header of user D still waits after the cancel with the release bit ended");
+      @(posedge clk_core);
+    end
+    if (sym_accept_cycle < sweep_second_status_cycle - 20)
+      fail($sformatf("symbol header of user D accepted in cycle %0d, before the cancel that held the released region ended (done word in cycle %0d)",
+                     sym_accept_cycle, sweep_second_status_cycle));
+    while (sym_busy)
+      @(posedge clk_core);
+    note($sformatf("check c6: the pass with the release bit matched the model, and user D's header was taken %0d cycles after its done word",
+                   sym_accept_cycle - sweep_second_status_cycle));
+    if (done_count < 2 || fenced_count < 2)
+      fail($sformatf("the sweep did not straddle the last write: %0d passes done, %0d fenced", done_count, fenced_count));
+    note($sformatf("check sweep: %0d passes done (nearest %0d cycles before the new slot), %0d fenced (latest nominal %0d cycles before), every cancel of ring 6 done as the model",
+                   done_count, lowest_done, fenced_count, highest_fenced));
+    deadline = cycle + 4000;
+    while (untaken_packet(echo_first, STS_ECHO) < 0) begin
+      if (cycle > deadline)
+        fail("no timing echo for ring 2 after the sweep");
+      @(posedge clk_core);
+    end
   endtask
 
   // test=reestimate
@@ -2541,6 +2886,7 @@ module krabi_rlic_tb;
     quiet = 1'b0;
     dm_max_latency = 0;
     dm_stall_percent = 0;
+    dm_trace = 1'b0;
     foreach (dm_histogram[i])
       dm_histogram[i] = 0;
     foreach (dm_filled[i])
@@ -2609,8 +2955,7 @@ module krabi_rlic_tb;
     foreach (expected[i])
       expected[i] = 64'd0;
     $readmemh("tests/cases/stimulus.hex", stimulus);
-    if (test_name != "fence")
-      $readmemh({"tests/cases/expected_", test_name, ".hex"}, expected);
+    $readmemh({"tests/cases/expected_", test_name, ".hex"}, expected);
     if (stimulus[TIMING_NAMES_BASE][63:32] != "sl0 ")
       fail("tests/cases/stimulus.hex is missing or not the generator's layout");
 
@@ -2630,7 +2975,7 @@ module krabi_rlic_tb;
       run_expect_server();
       report_failure();
       begin
-        #(4.0e6);
+        #(test_name == "fence" ? 1.4e7 : 4.0e6);
         fail($sformatf("watchdog: test=%s did not finish", test_name));
       end
     join_none
