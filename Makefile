@@ -1,6 +1,7 @@
 TOP := krabi_rlic
 THREADS ?= 8
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 BUILD ?= build/$(TOP)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -19,7 +20,7 @@ export CORE_PERIOD_PS := 11764
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 TOOLS := $(shell yosys -V; openroad -version)
 
-.PHONY: all synth floorplan pdn place-ci place report check-floorplan check-floorplan-selftest ci clean FORCE
+.PHONY: all synth floorplan pdn place-ci place scan cts route final gds report check-floorplan check-floorplan-selftest ci clean FORCE
 
 all: report
 
@@ -28,6 +29,11 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place-ci: $(foreach mode,func shift,$(REPORTS)/$(mode)/checks_4_gpl.txt) $(REPORTS)/floorplan_4_gpl.txt
 place: $(BUILD)/5_dpl.odb
+scan: $(BUILD)/5_1_scan.odb
+cts: $(BUILD)/5_2_cts.odb
+route: $(BUILD)/5_5_eco.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 report: $(REPORTS)/timing_5_dpl.txt $(foreach mode,func shift,$(REPORTS)/$(mode)/checks_5_dpl.txt) $(REPORTS)/floorplan_5_dpl.txt
 check-floorplan: $(REPORTS)/floorplan_5_dpl.txt
 
@@ -71,6 +77,42 @@ $(BUILD)/5_dpl.key: flow/detail_place.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/4_
 	$(key)
 $(BUILD)/5_dpl.odb: $(BUILD)/5_dpl.key
 	$(call run,5_dpl,$(OPENROAD) flow/detail_place.tcl)
+
+$(BUILD)/5_1_scan.key: flow/scan.tcl flow/clocks.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/5_dpl.odb FORCE
+	$(key)
+$(BUILD)/5_1_scan.odb: $(BUILD)/5_1_scan.key
+	$(call run,5_1_scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/5_2_cts.key: flow/cts.tcl flow/clocks.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/5_1_scan.odb FORCE
+	$(key)
+$(BUILD)/5_2_cts.odb: $(BUILD)/5_2_cts.key
+	$(call run,5_2_cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/5_3_grt.key: flow/global_route.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/5_2_cts.odb FORCE
+	$(key)
+$(BUILD)/5_3_grt.odb: $(BUILD)/5_3_grt.key
+	$(call run,5_3_grt,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/5_4_route.key: flow/detail_route.tcl flow/setup.tcl $(BUILD)/5_3_grt.odb FORCE
+	$(key)
+$(BUILD)/5_4_route.odb: $(BUILD)/5_4_route.key
+	$(call run,5_4_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(BUILD)/5_5_eco.key: flow/hold_eco.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/5_4_route.odb FORCE
+	$(key)
+$(BUILD)/5_5_eco.odb: $(BUILD)/5_5_eco.key
+	$(call run,5_5_eco,$(OPENROAD) flow/hold_eco.tcl)
+
+$(BUILD)/6_final.key: flow/final.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/5_5_eco.odb FORCE
+	$(key)
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key
+	$(call run,6_final,$(OPENROAD) flow/final.tcl)
+$(BUILD)/6_final.def: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.gds.key: scripts/stream_gds.py $(BUILD)/6_final.def FORCE
+	$(key)
+$(BUILD)/6_final.gds: $(BUILD)/6_final.gds.key
+	$(call run,6_gds,$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/6_final.def $@)
 
 # checks on a placed database, in each mode
 define checks

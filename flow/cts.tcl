@@ -1,0 +1,253 @@
+source flow/setup.tcl
+source flow/clocks.tcl
+read_checkpoint $::env(BUILD_DIR)/5_1_scan.odb
+read_flow_constraints
+
+# The tree is routed on Metal3 to Metal5, whose resistance is a third of the
+# platform's clock wire, so that trunks span a few buffers, not dozens.
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
+
+set block [ord::get_db_block]
+set memory_lead 0.65
+set slices [ring_port_slices]
+
+# The memories' clock pins stay off the tree while it is built and hang on it
+# afterwards ahead of the leaves, so that each memory is clocked early.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm A_CLK]
+  dict set memory_clocks $inst [$pin getNet]
+  $pin disconnect
+}
+
+# tree
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_antennanp}
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
+
+# Each clock gate drives one buffer, which takes its branch.
+set index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set location [$inst getLocation]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+    -buffer_name clock_gate_buffer_$index -net_name clock_gate_net_$index
+  incr index
+}
+
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_worst_slack -max
+
+# the latest clock arrival at a pin, which is the slow corner's
+proc arrival {iterm} {
+  set value [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+# The context and symbol memories are held to the 64 registers nearest their
+# clock pins.
+proc neighbours {memory} {
+  set pin [[$memory findITerm A_CLK] getBBox]
+  set entries {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set box [$inst getBBox]
+    lappend entries [list [expr {abs([$box xMin] - [$pin xCenter]) + abs([$box yMin] - [$pin yCenter])}] $inst]
+  }
+  return [lmap entry [lrange [lsort -integer -index 0 $entries] 0 63] {lindex $entry 1}]
+}
+
+proc mean_arrival {insts} {
+  set arrivals {}
+  foreach inst $insts {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [clock_root [$clock getNet]] eq "clk_core"} {
+      lappend arrivals {*}[arrival $clock]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set references $slices
+dict for {memory net} $memory_clocks {
+  if {![dict exists $references $memory]} {
+    dict set references $memory [neighbours $memory]
+  }
+}
+
+# Each memory's clock pin gets a buffer of its own, fed from a net of the tree
+# above a register of its port slice (for the context and symbol memories, of
+# the registers around them). The net is first chosen by arrival, with 0.15 ns
+# for the buffer and 0.5 ns a millimetre of wire, then moved one level up or
+# down the tree for up to six rounds while the lead misses its range.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the ungated nets from the root down to a register's clock pin, with arrivals
+proc ancestors {inst} {
+  set nets {}
+  set net [[$inst findITerm CLK] getNet]
+  while {[set driver [driver_of $net]] ne ""} {
+    set cell [$driver getInst]
+    if {[$cell findITerm GCLK] ne "NULL"} {
+      set nets {}
+    } elseif {[llength [$net getITerms]] < 8} {
+      set nets [linsert $nets 0 [list $net [arrival $driver] $driver]]
+    }
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return $nets
+}
+
+proc median_register {insts} {
+  set entries {}
+  foreach inst $insts {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [clock_root [$clock getNet]] eq "clk_core"} {
+      lappend entries [list [arrival $clock] $inst]
+    }
+  }
+  set entries [lsort -real -index 0 $entries]
+  return [lindex $entries [expr {[llength $entries] / 2}] 1]
+}
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set index 0
+set hangs {}
+dict for {memory reference} $references {
+  set pin [[$memory findITerm A_CLK] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$index]
+  set buffer_net [odb::dbNet_create $block memory_clock_$index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm X] connect $buffer_net
+  [$memory findITerm A_CLK] connect $buffer_net
+  $buffer setLocation [$pin xCenter] [expr {[$pin yMax] + [ord::microns_to_dbu 8.0]}]
+  $buffer setPlacementStatus PLACED
+  set target [expr {[mean_arrival $reference] - $memory_lead}]
+  set chain [ancestors [median_register $reference]]
+  set best 0
+  set best_cost ""
+  for {set level 0} {$level < [llength $chain]} {incr level} {
+    lassign [lindex $chain $level] net tap_arrival driver
+    set box [$driver getBBox]
+    set distance [ord::dbu_to_microns [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yMax])}]]
+    set cost [expr {abs($tap_arrival + 0.15 + 0.0005 * $distance - $target)}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $level
+      set best_cost $cost
+    }
+  }
+  [$buffer findITerm A] connect [lindex $chain $best 0]
+  dict set hangs $memory [list $buffer $chain $best]
+  incr index
+}
+
+# Below the lowest ungated net, the lead is cut by buffers in front of the
+# memory's own, which keep the clock's slew.
+set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  dict for {memory hang} $hangs {
+    lassign $hang buffer chain level
+    set lead [expr {[mean_arrival [dict get $references $memory]] - [arrival [$memory findITerm A_CLK]]}]
+    set input [$buffer findITerm A]
+    if {$lead > $memory_lead + 0.12 && $level < [llength $chain] - 1} {
+      incr level
+      $input disconnect
+      $input connect [lindex $chain $level 0]
+    } elseif {$lead > $memory_lead + 0.12} {
+      set delay [odb::dbInst_create $block $delay_master [$buffer getName]_delay_$round]
+      set net [odb::dbNet_create $block [[[$buffer findITerm X] getNet] getName]_delay_$round]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect [$input getNet]
+      [$delay findITerm X] connect $net
+      $input disconnect
+      $input connect $net
+      $delay setLocation {*}[$buffer getLocation]
+      $delay setPlacementStatus PLACED
+    } elseif {$lead < $memory_lead - 0.12 && $level > 0} {
+      incr level -1
+      $input disconnect
+      $input connect [lindex $chain $level 0]
+    }
+    dict set hangs $memory [list $buffer $chain $level]
+  }
+}
+detailed_placement
+
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_clock_latency
+
+# memory clock lead over its port slice, at the slow corner
+dict for {memory reference} $references {
+  puts [format "memory clock lead %s %.3f ns" [$memory getName] [expr {[mean_arrival $reference] - [arrival [$memory findITerm A_CLK]]}]]
+}
+
+# timing repair with both corners
+repair_design -slew_margin 30 -cap_margin 20
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.04
+repair_timing -hold -hold_margin 0.04
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    puts [format "%s %s worst %.3f ns total %.3f ns" $corner $check \
+      [expr {1e9 * [sta::worst_slack_scene $corner $delay]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner $delay]}]]
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+dict for {memory reference} $references {
+  puts [format "memory clock lead %s %.3f ns" [$memory getName] [expr {[mean_arrival $reference] - [arrival [$memory findITerm A_CLK]]}]]
+}
+
+# free area in the ten rows above each ring memory, which hold its port slice
+# and the space kept for the second stepping's hold buffers
+set row_height [ord::microns_to_dbu 3.78]
+dict for {memory slice} $slices {
+  set box [$memory getBBox]
+  set bottom [$box yMax]
+  set top [expr {$bottom + 10 * $row_height}]
+  set used 0
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= $bottom && [$cell yMax] <= $top
+        && ![[$inst getMaster] isBlock]} {
+      set used [expr {$used + double([$cell getDX]) * [$cell getDY]}]
+    }
+  }
+  set area [expr {double([$box getDX]) * ($top - $bottom)}]
+  puts [format "port slice band %s: %.0f%% free" [$memory getName] [expr {100.0 * (1.0 - $used / $area)}]]
+}
+
+write_db $::env(BUILD_DIR)/5_2_cts.odb
