@@ -32,3 +32,12 @@ Krabi-RLIC runs
      - 
      - 
      - 0.861
+   * - r03
+     - 1dadf7b
+     - routed GDS, full sign-off
+     - -0.115 (scan_out[4], slow)
+     - -0.115
+     - -0.019 fast, 2 endpoints
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9446

@@ -2,10 +2,16 @@ include = "signoff/krabi_rlic.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow_build = "build/krabi_rlic"
+
 [files]
-synth = "build/krabi_rlic/1_synth.v"
-odb = "build/krabi_rlic/6_final.odb"
-gds = "build/krabi_rlic/6_final.gds"
+synth = "$flow_build/1_synth.v"
+odb = "$flow_build/6_final.odb"
+gds = "$flow_build/6_final.gds"
+
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -44,3 +50,44 @@ output_ns = [0.0, 4.7]
 name = "fe_*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[allow]]
+what = "constant_output"
+names = ["sts_data[63]", "sts_data[42]"]
+reason = "bit 63 is the top bit of the status type, whose values are 1 to 6, and bit 42 lies in the header's subpacket field, which no status word carries"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.write_pointer_gray", "u_ingress.read_pointer_gray", "u_ingress.read_pointer[3]"]
+reason = "Gray FIFO pointers, each through its own rlic_sync; the top bit of the binary read pointer is merged with the equal Gray bit by synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fe_n"]
+to = ["u_ingress.u_fe_reset_sync.first_n", "u_ingress.u_fe_reset_sync.second_n"]
+modes = ["func"]
+reason = "asynchronous front-end reset, released through the front half's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_ingress.u_core_reset_sync.first_n", "u_ingress.u_core_reset_sync.second_n", "u_ingress.u_fe_reset_sync.first_n", "u_ingress.u_fe_reset_sync.second_n"]
+modes = ["func"]
+reason = "the core reset clears both halves of the ingress, each released by its own domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ingress.fe_alive"]
+modes = ["func"]
+reason = "front half's reset state, brought into clk_core through rlic_sync as the synchronous clear of the core half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.fifo_storage"]
+to = ["u_ingress.sample_data", "u_ingress.sample_lost_seen", "u_ingress.sample_slot", "u_ingress.sample_subframe"]
+reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"
