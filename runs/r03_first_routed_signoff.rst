@@ -32,6 +32,10 @@ same kinds of miss and is not recorded further.
      - 55 s
      - standard cells 0.9446 mm2 without fill, utilization 52.1%
 
+Sign-off's figures: die 6,479.5 x 1,561.1 um (10.115 mm2), core 6,460.3 x 1,538.5 um, standard cells 0.9446 mm2 in 61,071
+instances, utilization 52.1%, 42,572 logic cells synthesized, power 35.06 mW on the workload, clock latency 3.13 ns, clock
+skew 0.95 ns, port register skew 0.457 ns, wire length 4.89 m, worst setup slack -0.115 ns and hold slack -0.019 ns.
+
 Sign-off passed lock, design, size, structure, equivalence, crossings, bench, placement, coverage, parasitics, grid,
 corners, constrained, exceptions, sdc, macros, power, gatesim, routing, IR drop, mutants, rtl and drc. These lines are its
 misses, as the tool printed them.
@@ -72,7 +76,7 @@ simulation through all nine chains of the final netlist (pass). The clock-slew a
 the project's own nominal extraction, where they failed: 33 clock pins over 150 ps at typical, worst 0.513 ns, and ring
 memory clock leads of 0.15 to 1.48 ns against the plan's 0.5 to 0.8 ns.
 
-The IR drop check passed at 0.07% on ``VDD``, but it fed the grid at all its TopMetal2 pin shapes with ideal supplies, so
+The IR drop check passed at 0.08%, but it fed the grid at all its TopMetal2 pin shapes with ideal supplies, so
 it shows little. The kit's extra DRC rules were not run (``decks.extra_rules`` is false, as at a release), and density was
 not checked.
 
