@@ -41,3 +41,12 @@ Krabi-RLIC runs
      - 0
      - 0 (router), DRC deck clean
      - 0.9446
+   * - r04
+     - not kept
+     - routed GDS, flow figures only
+     - -0.238
+     - -1.225
+     - +0.075 slow, -0.019 fast
+     - 0
+     - 0 (router)
+     - 
