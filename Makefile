@@ -83,7 +83,7 @@ $(BUILD)/5_1_scan.key: flow/scan.tcl flow/clocks.tcl flow/setup.tcl $(FUNC_SDC) 
 $(BUILD)/5_1_scan.odb: $(BUILD)/5_1_scan.key
 	$(call run,5_1_scan,$(OPENROAD) flow/scan.tcl)
 
-$(BUILD)/5_2_cts.key: flow/cts.tcl flow/clocks.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/5_1_scan.odb FORCE
+$(BUILD)/5_2_cts.key: flow/cts.tcl flow/clocks.tcl flow/repair.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/5_1_scan.odb FORCE
 	$(key)
 $(BUILD)/5_2_cts.odb: $(BUILD)/5_2_cts.key
 	$(call run,5_2_cts,$(OPENROAD) flow/cts.tcl)
@@ -98,12 +98,12 @@ $(BUILD)/5_4_route.key: flow/detail_route.tcl flow/setup.tcl $(BUILD)/5_3_grt.od
 $(BUILD)/5_4_route.odb: $(BUILD)/5_4_route.key
 	$(call run,5_4_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/5_5_eco.key: flow/hold_eco.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/5_4_route.odb FORCE
+$(BUILD)/5_5_eco.key: flow/route_eco.tcl flow/parasitics.tcl flow/repair.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/5_4_route.odb FORCE
 	$(key)
 $(BUILD)/5_5_eco.odb: $(BUILD)/5_5_eco.key
-	$(call run,5_5_eco,$(OPENROAD) flow/hold_eco.tcl)
+	$(call run,5_5_eco,$(OPENROAD) flow/route_eco.tcl)
 
-$(BUILD)/6_final.key: flow/final.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/5_5_eco.odb FORCE
+$(BUILD)/6_final.key: flow/final.tcl flow/parasitics.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/5_5_eco.odb FORCE
 	$(key)
 $(BUILD)/6_final.odb: $(BUILD)/6_final.key
 	$(call run,6_final,$(OPENROAD) flow/final.tcl)

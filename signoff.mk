@@ -22,7 +22,7 @@ OWN_PYTHON := timeout $(OWN_TIMEOUT) openroad -python -no_init -exit
 OWN_SESSION := env DESIGN=$(FINAL_ODB) PARASITICS='$(PARASITICS)' $(OWN_OPENROAD)
 SLEW_RUNS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode)_$(corner)))
 
-.PHONY: signoff own-checks own-selftest views $(OWN_CHECKS) $(foreach run,$(SLEW_RUNS),own-clock-slew-$(run)) \
+.PHONY: signoff own-checks own-selftest views picture $(OWN_CHECKS) $(foreach run,$(SLEW_RUNS),own-clock-slew-$(run)) \
   $(foreach corner,$(CORNERS),own-clock-tree-$(corner))
 
 # own logs, which the flow stages that these rules depend on keep apart from
@@ -174,3 +174,7 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: scripts/views_timing.tcl scripts/s
 	$(call run,view_timing_$*,env CORNER=$(firstword $(subst _, ,$*)) VIEW_DB=$(FINAL_ODB) \
 	  VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef VIEW_LIBERTY=$(VIEWS)/$(TOP)_$*.lib VIEW_SDC=$(OWN)/views/$(TOP)_$*.sdc \
 	  $(OWN_OPENROAD) scripts/views_timing.tcl)
+
+# the layout picture of the README and the run records
+picture: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/render_layout.py $(FINAL_GDS) doc/images/routed.png

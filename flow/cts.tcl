@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/clocks.tcl
+source flow/repair.tcl
 read_checkpoint $::env(BUILD_DIR)/5_1_scan.odb
 read_flow_constraints
 
@@ -40,8 +41,135 @@ foreach inst [$block getInsts] {
   incr index
 }
 
+# Every net of the tree, found from the clock ports through buffers,
+# inverters and clock gates, since the wire buffers that the tree builder adds
+# on long nets leave their nets marked as signals.
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue {}
+  foreach name {clk_core clk_fe} {
+    lappend queue [[$block findBTerm $name] getNet]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $found $net]} continue
+    dict set found $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv|slgcp)_} $master] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Sign-off holds every register's clock pin to 150 ps at typical, and the
+# plan every pin of the tree. The tree builder's wire buffers on the root
+# nets, and registers and clock gates that it hangs straight on a long net,
+# left pins near 0.5 ns at slow. Each net of the tree with a pin over the
+# target on the estimate gets a stronger driver, or once at sg13g2_buf_16,
+# its slow pins are grouped by place (within 200 um of each other) and each
+# group gets a buffer of that size halfway between the driver and the group.
+proc slow_clock_pins {target nets} {
+  set slow_nets {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $target} {
+        dict lappend slow_nets $net $iterm
+      }
+    }
+  }
+  return $slow_nets
+}
+
+proc pin_groups {iterms reach} {
+  set groups {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] x y members
+      if {abs($x - [$box xCenter]) + abs($y - [$box yCenter]) <= $reach} {
+        lappend members $iterm
+        set count [llength $members]
+        set x [expr {$x + ([$box xCenter] - $x) / $count}]
+        set y [expr {$y + ([$box yCenter] - $y) / $count}]
+        lset groups $index [list $x $y $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [$box xCenter] [$box yCenter] [list $iterm]]
+    }
+  }
+  return $groups
+}
+
+proc repair_clock_slew {target nets tag} {
+  set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set reach [ord::microns_to_dbu 200.0]
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set slow_nets [slow_clock_pins $target $nets]
+    puts "clock slew $tag round $round: [dict size $slow_nets] nets over $target ns"
+    if {![dict size $slow_nets]} {
+      return
+    }
+    set index 0
+    dict for {net loads} $slow_nets {
+      set driver ""
+      foreach bterm [$net getBTerms] {
+        set source [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          set source [$iterm getBBox]
+        }
+      }
+      if {$driver ne "" && [dict exists $stronger [[$driver getMaster] getName]]} {
+        replace_cell [get_cells [$driver getName]] [dict get $stronger [[$driver getMaster] getName]]
+        continue
+      }
+      set source_x [expr {([$source xMin] + [$source xMax]) / 2}]
+      set source_y [expr {([$source yMin] + [$source yMax]) / 2}]
+      foreach group [pin_groups $loads $reach] {
+        lassign $group x y members
+        set pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        set name clock_slew_${tag}_${round}_$index
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
+          -location [list [ord::dbu_to_microns [expr {($source_x + $x) / 2}]] [ord::dbu_to_microns [expr {($source_y + $y) / 2}]]] \
+          -buffer_name ${name}_buffer -net_name ${name}_net
+        set new_net [[lindex $members 0] getNet]
+        $new_net setSigType CLOCK
+        lappend nets $new_net
+        incr index
+      }
+    }
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  set slow_nets [slow_clock_pins $target $nets]
+  puts "WARNING: [dict size $slow_nets] clock nets over $target ns remain after six rounds"
+  dict for {net loads} $slow_nets {
+    puts "  [$net getName]: [llength $loads] pins"
+  }
+}
+
 set ::clock_tree_built 1
 read_flow_constraints
+repair_clock_slew 0.18 [tree_nets] tree
 estimate_parasitics -placement
 report_worst_slack -max
 
@@ -164,36 +292,46 @@ dict for {memory reference} $references {
 
 # Below the lowest ungated net, the lead is cut by buffers in front of the
 # memory's own, which keep the clock's slew.
-set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
-for {set round 0} {$round < 8} {incr round} {
-  estimate_parasitics -placement
-  report_worst_slack -max
-  dict for {memory hang} $hangs {
-    lassign $hang buffer chain level
-    set lead [expr {[mean_arrival [dict get $references $memory]] - [arrival [$memory findITerm A_CLK]]}]
-    set input [$buffer findITerm A]
-    if {$lead > $memory_lead + 0.12 && $level < [llength $chain] - 1} {
-      incr level
-      $input disconnect
-      $input connect [lindex $chain $level 0]
-    } elseif {$lead > $memory_lead + 0.12} {
-      set delay [odb::dbInst_create $block $delay_master [$buffer getName]_delay_$round]
-      set net [odb::dbNet_create $block [[[$buffer findITerm X] getNet] getName]_delay_$round]
-      $net setSigType CLOCK
-      [$delay findITerm A] connect [$input getNet]
-      [$delay findITerm X] connect $net
-      $input disconnect
-      $input connect $net
-      $delay setLocation {*}[$buffer getLocation]
-      $delay setPlacementStatus PLACED
-    } elseif {$lead < $memory_lead - 0.12 && $level > 0} {
-      incr level -1
-      $input disconnect
-      $input connect [lindex $chain $level 0]
+proc tune_memory_clocks {rounds tag} {
+  global block hangs references memory_lead
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    dict for {memory hang} $hangs {
+      lassign $hang buffer chain level
+      set lead [expr {[mean_arrival [dict get $references $memory]] - [arrival [$memory findITerm A_CLK]]}]
+      set input [$buffer findITerm A]
+      if {$lead > $memory_lead + 0.12 && $level < [llength $chain] - 1} {
+        incr level
+        $input disconnect
+        $input connect [lindex $chain $level 0]
+      } elseif {$lead > $memory_lead + 0.12} {
+        set delay [odb::dbInst_create $block $delay_master [$buffer getName]_delay_${tag}$round]
+        set net [odb::dbNet_create $block [[[$buffer findITerm X] getNet] getName]_delay_${tag}$round]
+        $net setSigType CLOCK
+        [$delay findITerm A] connect [$input getNet]
+        [$delay findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+        $delay setLocation {*}[$buffer getLocation]
+        $delay setPlacementStatus PLACED
+      } elseif {$lead < $memory_lead - 0.12 && $level > 0} {
+        incr level -1
+        $input disconnect
+        $input connect [lindex $chain $level 0]
+      }
+      dict set hangs $memory [list $buffer $chain $level]
     }
-    dict set hangs $memory [list $buffer $chain $level]
   }
 }
+tune_memory_clocks 8 a
+detailed_placement
+
+# The memories' buffers add load to the nets that they hang on, so the slew
+# pass runs again, and the leads are tuned once more after it.
+repair_clock_slew 0.18 [tree_nets] hung
+tune_memory_clocks 8 b
 detailed_placement
 
 set ::clock_tree_built 1
@@ -213,6 +351,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.04
 repair_timing -hold -hold_margin 0.04
+# On estimated parasitics, the three delay cells only, for misses below zero.
+repair_hold_by_delay_cells cts {1.0 sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd2_1 0.4 sg13g2_dlygate4sd1_1} 0.0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

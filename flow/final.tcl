@@ -16,14 +16,10 @@ write_def $::env(BUILD_DIR)/6_final.def
 # timing on the extracted layout
 set ::clock_tree_built 1
 read_flow_constraints
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-foreach corner {slow fast} {
-  foreach {check delay} {setup max hold min} {
-    puts [format "%s %s worst %.3f ns total %.3f ns" $corner $check \
-      [expr {1e9 * [sta::worst_slack_scene $corner $delay]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner $delay]}]]
-  }
-}
+source flow/parasitics.tcl
+file mkdir $::env(BUILD_DIR)/parasitics
+read_extracted_parasitics $::env(BUILD_DIR)/parasitics/6_final.spef
+report_corner_slack
 report_clock_skew -scenes slow
 report_clock_skew -scenes fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators

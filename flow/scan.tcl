@@ -193,7 +193,17 @@ foreach chain $chains {
     set previous [[$inst findITerm Q] getNet]
   }
   regsub -all {\W} $output _ base
-  port_buffer ${base}_buffer $output $previous $output_net
+  # The last flop drives its functional loads and a buffer beside it, which
+  # takes the long wire to the port: on the first routed layout, the wire's
+  # load on the flop's own output cost scan_out[4] its budget in func.
+  set last [lindex $order end]
+  set tap [odb::dbInst_create $block $buffer_master ${base}_tap]
+  set tap_net [odb::dbNet_create $block ${base}_tapped]
+  [$tap findITerm A] connect $previous
+  [$tap findITerm X] connect $tap_net
+  $tap setLocation {*}[$last getLocation]
+  $tap setPlacementStatus PLACED
+  port_buffer ${base}_buffer $output $tap_net $output_net
   puts "$input -> $output on $clock: [llength $order] flops"
 }
 

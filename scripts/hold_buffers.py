@@ -5,11 +5,12 @@ from pathlib import Path
 
 from layout_area import LayoutError, area_um2, read_block, uncounted
 
-# Hold repair (repair_timing -hold) names each buffer that it inserts hold<N>.
-# Synthesis maps no delay cell (sg13g2_dlygate* are on its dont-use list), so
+# Hold repair (repair_timing -hold) names each buffer that it inserts hold<N>,
+# and the flow's own hold repair names its delay cells and buffers
+# hold_delay_<tag>. Synthesis maps no delay cell (sg13g2_dlygate* are on its dont-use list), so
 # each delay cell is counted as a hold buffer, except one that drives a clock
 # pin, which belongs to the clock tree.
-REPAIR_NAMES = r"hold\d+"
+REPAIR_NAMES = r"hold\d+|hold_delay_\w+"
 DELAY_CELLS = re.compile(r"sg13g2_dlygate\w+")
 CLOCK_PINS = {"CLK", "A_CLK", "GATE_N"}
 
