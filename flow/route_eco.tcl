@@ -78,6 +78,39 @@ proc remove_wires {} {
   }
 }
 
+# repair_design leaves the capacitance limit of a memory's output pin (64 fF
+# on A_DOUT) alone: the first routed run broke it on a context memory output
+# with a net that spans the logic band. Each memory output whose net spans
+# more than 250 um (about 55 fF of extracted wire) gets a buffer beside its
+# pin, in every round, in case setup repair has taken one out again.
+proc buffer_memory_outputs {round} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 250.0]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set xs {}
+      set ys {}
+      foreach load [$net getITerms] {
+        set box [$load getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span <= $reach} continue
+      set box [$iterm getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+        -buffer_name memory_output_buffer_${round}_$index -net_name memory_output_net_${round}_$index
+      incr index
+    }
+  }
+  puts "memory outputs buffered: $index"
+}
+
 proc detailed_route_step {name} {
   detailed_route -droute_end_iter 64 -output_drc $::env(BUILD_DIR)/reports/${name}_drc.rpt -verbose 1
 }
@@ -99,6 +132,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
   set before [net_pins]
   global_route -start_incremental
+  buffer_memory_outputs $round
   repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.04
