@@ -3,7 +3,7 @@
 # on those parasitics, and routes the design again along its global routes,
 # which change only on the nets that the repair changed. Antenna breaks that
 # the detailed router leaves are repaired after each route. A round follows
-# while a miss remains, at most three.
+# while a miss remains, at most four.
 source flow/setup.tcl
 source flow/parasitics.tcl
 source flow/repair.tcl
@@ -38,6 +38,26 @@ proc net_pins {} {
   return $result
 }
 
+# nets with more loads than the limit, antenna diodes aside, as sign-off
+# counts them (the timer's own count takes the diodes in, and saw a miss on a
+# net with two loads and eight diodes)
+proc fanout_misses {limit} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # misses on the current parasitics: setup and hold at each corner, transition,
 # capacitance and fanout, and antenna breaks
 proc misses {} {
@@ -51,7 +71,7 @@ proc misses {} {
   }
   incr count [sta::max_slew_violation_count]
   incr count [sta::max_capacitance_violation_count]
-  incr count [sta::max_fanout_violation_count]
+  incr count [fanout_misses 8]
   incr count [check_antennas]
   return $count
 }
@@ -119,7 +139,7 @@ proc detailed_route_step {name} {
 # stage's result is written right after each route, and is the routed input
 # when no round is needed.
 file copy -force $::env(BUILD_DIR)/5_4_route.odb $::env(BUILD_DIR)/5_5_eco.odb
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   puts "== repair round $round"
   # Nets that the repair changes are estimated from placement.
   estimate_parasitics -placement
@@ -131,9 +151,14 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$found} break
 
   set before [net_pins]
+  set slow [slow_loads 0.95]
   global_route -start_incremental
   buffer_memory_outputs $round
-  repair_design -slew_margin 15 -cap_margin 15
+  # A 30% margin (0.7 ns, the second stepping's target): with 15%, each route
+  # left new pins over the limit. Each slow net that the repair did not change
+  # gets a buffer.
+  repair_design -slew_margin 30 -cap_margin 20
+  buffer_slow_nets $slow eco$round
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.04
 
