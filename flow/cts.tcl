@@ -77,6 +77,8 @@ proc tree_nets {} {
 # target on the estimate gets a stronger driver, or once at sg13g2_buf_16,
 # its slow pins are grouped by place (within 200 um of each other) and each
 # group gets a buffer of that size halfway between the driver and the group.
+# The target is 0.14 ns at slow: in run r05 a target of 0.18 ns on the
+# estimate gave up to 0.25 ns at slow and 0.187 ns at typical once extracted.
 proc slow_clock_pins {target nets} {
   set slow_nets {}
   foreach net $nets {
@@ -169,7 +171,7 @@ proc repair_clock_slew {target nets tag} {
 
 set ::clock_tree_built 1
 read_flow_constraints
-repair_clock_slew 0.18 [tree_nets] tree
+repair_clock_slew 0.14 [tree_nets] tree
 estimate_parasitics -placement
 report_worst_slack -max
 
@@ -330,7 +332,7 @@ detailed_placement
 
 # The memories' buffers add load to the nets that they hang on, so the slew
 # pass runs again, and the leads are tuned once more after it.
-repair_clock_slew 0.18 [tree_nets] hung
+repair_clock_slew 0.14 [tree_nets] hung
 tune_memory_clocks 8 b
 detailed_placement
 
