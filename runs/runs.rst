@@ -50,3 +50,39 @@ Krabi-RLIC runs
      - 0
      - 0 (router)
      - 
+   * - r05
+     - 01fd3c7
+     - routed GDS, full sign-off; electrical failed (15 pins over 1.0 ns, one memory output over 64 fF)
+     - +0.139
+     - 0.000
+     - +0.054 fast
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9444
+   * - r06
+     - 87e472b
+     - post-route repair from r05's route, stopped in round 2, flow figures only
+     - +0.111
+     - 0.000
+     - +0.023 fast
+     - 0
+     - 0 (router)
+     - 
+   * - r07
+     - 0abdf52
+     - routed GDS, full sign-off; failed only on stale pending rows
+     - +0.114
+     - 0.000
+     - +0.067 fast
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9488
+   * - r08
+     - b56578a
+     - routed GDS, SIGNOFF PASS (run of record)
+     - +0.136
+     - 0.000
+     - +0.055 fast
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9498
