@@ -56,5 +56,7 @@ naming ``build/r08``, on sign-off's parasitics):
   arrives at 4.79 ns against a mean of 3.46 ns). Setup and hold at the memories pass at every corner, so the misses
   cost no slack in this run, but the plan's range stands and the item stays open in ``signoff/pending``.
 
-Decision: r08 is the run of record. Its stages up to scan stitching are r05's, and a clean ``make gds`` of the same
-commit was started to compare its final DEF with this run's.
+Decision: r08 is the run of record. Its stages up to scan stitching are r05's. A clean ``make BUILD=build/clean gds``
+of commit 0df71b0 (flow scripts as in b56578a) gave databases equal byte for byte to r05's through scan stitching and to
+r08's from the tree to ``6_final.odb`` and ``6_final.def``; its GDS differs from r08's only in the stream's dates
+(KLayout's ``LayoutDiff`` finds the two layouts identical).
