@@ -59,3 +59,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_lane_slot_cycles"
 max = 16600
+
+# outline at RTL freeze: 52% of the core with 0.9446 mm2 of cells and the ten
+# memories, die 6,479.52 x 1,564.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 10140000
