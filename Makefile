@@ -163,3 +163,4 @@ FORCE:
 
 include model/murphi/model.mk
 include signoff.mk
+include eco/eco.mk

@@ -4,6 +4,7 @@ VIEWS := build/views
 SIGNOFF_OUT := build/signoff/$(TOP)
 FINAL_ODB ?= $(BUILD)/6_final.odb
 FINAL_GDS ?= $(BUILD)/6_final.gds
+FINAL_DEF ?= $(BUILD)/6_final.def
 SYNTH_NETLIST ?= $(BUILD)/1_synth.v
 FINAL_NETLIST := $(VIEWS)/$(TOP).v
 SCAN_CHAINS ?= $(BUILD)/5_1_scan_chains.json
@@ -16,14 +17,15 @@ CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # corner's name. After 'make views' its own extraction can be named instead.
 PARASITICS ?= $(SIGNOFF_OUT)/parasitics/%.spef
 
-OWN_CHECKS := own-four-state own-scan-shift own-clock-slew own-clock-tree own-utilization own-hold-buffers
+OWN_CHECKS := own-four-state own-scan-shift own-clock-slew own-clock-tree own-utilization own-hold-buffers \
+  own-power-sources
 OWN_OPENROAD := timeout $(OWN_TIMEOUT) $(OPENROAD)
 OWN_PYTHON := timeout $(OWN_TIMEOUT) openroad -python -no_init -exit
 OWN_SESSION := env DESIGN=$(FINAL_ODB) PARASITICS='$(PARASITICS)' $(OWN_OPENROAD)
 SLEW_RUNS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode)_$(corner)))
 
 .PHONY: signoff own-checks own-selftest views picture $(OWN_CHECKS) $(foreach run,$(SLEW_RUNS),own-clock-slew-$(run)) \
-  $(foreach corner,$(CORNERS),own-clock-tree-$(corner))
+  $(foreach corner,$(CORNERS),own-clock-tree-$(corner)) power-sources supply-report
 
 # own logs, which the flow stages that these rules depend on keep apart from
 own-%: private LOGS = $(OWN)/logs
@@ -44,7 +46,7 @@ own-checks:
 	@status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	  echo "own checks:"; \
 	  for report in four_state scan_shift $(addprefix clock_slew_,$(SLEW_RUNS)) $(addprefix clock_tree_,$(CORNERS)) \
-	      utilization hold_buffers; do \
+	      utilization hold_buffers power_sources; do \
 	    if [ -s $(OWN_REPORTS)/$$report.txt ]; then echo "  $$(tail -n 1 $(OWN_REPORTS)/$$report.txt)"; \
 	    else echo "  $$report: FAIL, no report (see $(OWN)/logs)"; status=1; fi; \
 	  done; \
@@ -101,6 +103,22 @@ own-hold-buffers: $(FINAL_ODB)
 	  --limit-pct $(HOLD_LIMIT_PCT) --report $(OWN_REPORTS)/hold_buffers.txt)
 	@tail -n 1 $(OWN_REPORTS)/hold_buffers.txt
 
+# The chip's grid feeds each TopMetal2 strap at its west and east ends, and
+# sign-off's ir check takes those points from signoff/$(TOP).power.toml.
+power-sources: $(FINAL_DEF)
+	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) --out signoff/$(TOP).power.toml
+
+own-power-sources: $(FINAL_DEF)
+	@mkdir -p $(OWN_REPORTS)
+	$(call run,power_sources,$(PYTHON) scripts/power_sources.py $(FINAL_DEF) --check signoff/$(TOP).power.toml \
+	  --report $(OWN_REPORTS)/power_sources.txt)
+	@tail -n 1 $(OWN_REPORTS)/power_sources.txt
+
+# worst node and current density of each rail, from sign-off's ir folder
+supply-report: $(FINAL_DEF)
+	@mkdir -p $(OWN_REPORTS)
+	$(PYTHON) scripts/supply_report.py $(SIGNOFF_OUT)/ir --def $(FINAL_DEF) | tee $(OWN_REPORTS)/supply.txt
+
 # Each own check must reject its bad input, failing for the stated reason, and
 # accept the good one beside it.
 SELFTEST := $(OWN)/selftest
@@ -145,8 +163,19 @@ own-selftest:
 	$(call rejects,hold_buffers_over,$(OWN_PYTHON) scripts/hold_buffers.py \
 	  tests/cases/hold_buffers_over.def,FAIL hold buffers take 7.40%)
 	$(call accepts,hold_buffers_fit,$(OWN_PYTHON) scripts/hold_buffers.py tests/cases/hold_buffers_fit.def)
+	$(call rejects,power_sources_stale,$(PYTHON) scripts/power_sources.py tests/cases/power_sources.def \
+	  --check tests/cases/power_sources_stale.toml,FAIL missing from tests/cases/power_sources_stale.toml)
+	$(call accepts,power_sources,$(PYTHON) scripts/power_sources.py tests/cases/power_sources.def \
+	  --check tests/cases/power_sources.toml)
 	$(call accepts,hold_buffers_eco_limit,$(OWN_PYTHON) scripts/hold_buffers.py --limit-pct 8 \
 	  tests/cases/hold_buffers_over.def)
+	$(call rejects,eco_changes_over,$(OWN_PYTHON) scripts/eco_changes.py tests/cases/eco_base.def \
+	  tests/cases/eco_over.def,FAIL touched 4 instances)
+	$(call rejects,eco_changes_flop,$(OWN_PYTHON) scripts/eco_changes.py tests/cases/eco_base.def \
+	  tests/cases/eco_flop_added.def,FAIL flop added: spare_register)
+	$(call rejects,eco_changes_tree,$(OWN_PYTHON) scripts/eco_changes.py tests/cases/eco_base.def \
+	  tests/cases/eco_tree_moved.def,FAIL clock-tree cell changed: clock_buffer_0)
+	$(call accepts,eco_changes_fit,$(OWN_PYTHON) scripts/eco_changes.py tests/cases/eco_base.def tests/cases/eco_good.def)
 
 # hand-off views
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(FINAL_NETLIST) $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
