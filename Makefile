@@ -163,4 +163,5 @@ FORCE:
 
 include model/murphi/model.mk
 include signoff.mk
+include scripts/reports.mk
 include eco/eco.mk
