@@ -1,6 +1,7 @@
 OWN := build/own
 OWN_REPORTS := $(OWN)/reports
-VIEWS := build/views
+REVISION ?= base
+VIEWS ?= build/views/$(REVISION)
 SIGNOFF_OUT := build/signoff/$(TOP)
 FINAL_ODB ?= $(BUILD)/6_final.odb
 FINAL_GDS ?= $(BUILD)/6_final.gds
@@ -14,7 +15,7 @@ CORNERS := slow typ fast
 CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Sign-off writes its extracted parasitics for each corner, % standing for the
-# corner's name. After 'make views' its own extraction can be named instead.
+# corner's name.
 PARASITICS ?= $(SIGNOFF_OUT)/parasitics/%.spef
 
 OWN_CHECKS := own-four-state own-scan-shift own-clock-slew own-clock-tree own-utilization own-hold-buffers \
@@ -24,12 +25,13 @@ OWN_PYTHON := timeout $(OWN_TIMEOUT) openroad -python -no_init -exit
 OWN_SESSION := env DESIGN=$(FINAL_ODB) PARASITICS='$(PARASITICS)' $(OWN_OPENROAD)
 SLEW_RUNS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode)_$(corner)))
 
-.PHONY: signoff own-checks own-selftest views picture $(OWN_CHECKS) $(foreach run,$(SLEW_RUNS),own-clock-slew-$(run)) \
+.PHONY: signoff own-checks own-selftest views views-check views-clock picture $(OWN_CHECKS) $(foreach run,$(SLEW_RUNS),own-clock-slew-$(run)) \
   $(foreach corner,$(CORNERS),own-clock-tree-$(corner)) power-sources supply-report
 
 # own logs, which the flow stages that these rules depend on keep apart from
 own-%: private LOGS = $(OWN)/logs
-$(VIEWS)/%: private LOGS = $(OWN)/logs
+$(VIEWS)/%: private LOGS = $(VIEWS)/logs
+$(VIEWS)/%: private REPORTS = $(VIEWS)/readback
 
 # The command and every own check run, each to its end, before the verdict.
 signoff: $(FINAL_GDS)
@@ -176,33 +178,141 @@ own-selftest:
 	$(call rejects,eco_changes_tree,$(OWN_PYTHON) scripts/eco_changes.py tests/cases/eco_base.def \
 	  tests/cases/eco_tree_moved.def,FAIL clock-tree cell changed: clock_buffer_0)
 	$(call accepts,eco_changes_fit,$(OWN_PYTHON) scripts/eco_changes.py tests/cases/eco_base.def tests/cases/eco_good.def)
+	$(call rejects,views_lef_pin_missing,env VIEW_LEF=tests/cases/views_pin_missing.lef \
+	  REFERENCE=tests/cases/views_block.def PIN_ORDER=tests/cases/views_pin_order.cfg \
+	  REPORT=$(SELFTEST)/views_lef_pin_missing_report.txt $(OWN_OPENROAD) scripts/views_check_layout.tcl,\
+	  FAIL pin sym_ready of the layout is missing from the view)
+	$(call accepts,views_lef,env VIEW_LEF=tests/cases/views_block.lef REFERENCE=tests/cases/views_block.def \
+	  PIN_ORDER=tests/cases/views_pin_order.cfg REPORT=$(SELFTEST)/views_lef_report.txt $(OWN_OPENROAD) \
+	  scripts/views_check_layout.tcl)
+	@$(PYTHON_EXE) tests/cases/views_cases.py --gds $(SELFTEST)/views_block.gds
+	$(call rejects,views_gds_pin_missing,$(PYTHON_EXE) scripts/views_check_gds.py $(SELFTEST)/views_block.gds \
+	  --lef tests/cases/views_pin_missing.lef --report $(SELFTEST)/views_gds_pin_missing_report.txt,\
+	  FAIL label sym_ready is not a pin of the view)
+	$(call accepts,views_gds,$(PYTHON_EXE) scripts/views_check_gds.py $(SELFTEST)/views_block.gds \
+	  --lef tests/cases/views_block.lef --report $(SELFTEST)/views_gds_report.txt)
+	$(call rejects,views_liberty_pin_missing,env CORNER=typ NETLIST=tests/cases/clock_tree.v \
+	  VIEW_LIBERTY=tests/cases/views_pin_missing.lib REPORT=$(SELFTEST)/views_liberty_pin_missing_report.txt $(VIEW_STA) \
+	  scripts/views_check_liberty.tcl,FAIL port sts_ready of the netlist is not a pin of the view)
+	$(call accepts,views_liberty,env CORNER=typ NETLIST=tests/cases/clock_tree.v VIEW_LIBERTY=tests/cases/views_block.lib \
+	  REPORT=$(SELFTEST)/views_liberty_report.txt $(VIEW_STA) scripts/views_check_liberty.tcl)
+	$(call rejects,views_spef_stale,env CORNER=typ NETLIST=tests/cases/clock_tree.v SDC=$(FUNC_SDC) \
+	  SPEF=tests/cases/views_stale.spef REPORT=$(SELFTEST)/views_spef_stale_report.txt $(VIEW_STA) \
+	  scripts/views_check_timing.tcl,instance clock_root_old:X not found)
 
-# hand-off views
-views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(FINAL_NETLIST) $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
-  $(foreach name,$(CORNER_NAMES),$(VIEWS)/$(TOP)_$(name).lib $(VIEWS)/$(TOP)_$(name).spef)
+# Hand-off views of one revision: base for the first stepping, eco for the
+# second. Each revision has its own layout, constraints, parasitics and folder.
+ECO_BUILD ?= build/$(TOP)_eco
+ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
+ifeq ($(REVISION),base)
+VIEW_ODB ?= $(FINAL_ODB)
+VIEW_GDS ?= $(FINAL_GDS)
+VIEW_SDC ?= constraints/$(TOP)_%.sdc
+VIEW_PARASITICS ?= $(PARASITICS)
+else ifeq ($(REVISION),eco)
+VIEW_ODB ?= $(ECO_BUILD)/6_final.odb
+VIEW_GDS ?= $(ECO_BUILD)/6_final.gds
+VIEW_SDC ?= eco/$(TOP)_eco_%.sdc
+VIEW_PARASITICS ?= $(ECO_SIGNOFF_OUT)/parasitics/%.spef
+else
+$(error REVISION is base or eco, not $(REVISION))
+endif
+VIEW_MODES := func shift
+VIEW_READBACK := $(VIEWS)/readback
+VIEW_LIBERTIES := $(foreach mode,$(VIEW_MODES),$(foreach name,$(CORNER_NAMES),$(VIEWS)/$(TOP)_$(mode)_$(name).lib))
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(FINAL_NETLIST) $(VIEWS)/pin_order.cfg \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) \
+  $(foreach name,$(CORNER_NAMES),$(VIEWS)/$(TOP)_$(name).spef) $(VIEW_LIBERTIES)
+VIEW_REPORTS := layout gds $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),timing_$(mode)_$(corner) \
+  liberty_$(mode)_$(corner)))
+VIEW_OPENROAD := timeout $(OWN_TIMEOUT) openroad -no_init -threads $(THREADS) -exit
+VIEW_STA := timeout $(OWN_TIMEOUT) sta -no_init -no_splash -threads $(THREADS) -exit
 
-$(VIEWS)/$(TOP).gds: $(FINAL_GDS)
+views: views-check
+	@ls -l $(VIEW_FILES)
+
+# every view read back in a session of its own
+views-check: $(addprefix $(VIEW_READBACK)/,$(addsuffix .txt,$(VIEW_REPORTS)))
+	@status=0; echo "readback of $(VIEWS):"; \
+	  for report in $(VIEW_REPORTS); do \
+	    if tail -n 1 $(VIEW_READBACK)/$$report.txt | grep -q ': PASS$$'; then \
+	      echo "  $$(tail -n 1 $(VIEW_READBACK)/$$report.txt)"; \
+	    else echo "  $$report: FAIL (see $(VIEW_READBACK)/$$report.txt)"; status=1; fi; \
+	  done; \
+	  exit $$status
+
+# insertion delay of each clock at each corner, for the chip's tree
+views-clock: $(foreach corner,$(CORNERS),$(VIEW_READBACK)/clock_insertion_$(corner).txt)
+	@cat $^
+
+define view_clock
+$$(VIEW_READBACK)/clock_insertion_$(1).txt: scripts/clock_insertion.tcl scripts/sta_setup.tcl $$(VIEWS)/$$(TOP)_func.sdc \
+    $$(VIEWS)/$$(TOP)_$(2).spef $$(VIEW_ODB)
+	@mkdir -p $$(VIEW_READBACK)
+	$$(call run,clock_insertion_$(1),env CORNER=$(1) DESIGN=$$(VIEW_ODB) SDC=$$(VIEWS)/$$(TOP)_func.sdc \
+	  PARASITICS=$$(VIEWS)/$$(TOP)_%.spef REPORT=$$@ $$(VIEW_OPENROAD) scripts/clock_insertion.tcl)
+endef
+$(foreach index,1 2 3,$(eval $(call view_clock,$(word $(index),$(CORNERS)),$(word $(index),$(CORNER_NAMES)))))
+
+$(VIEWS)/$(TOP).gds: $(VIEW_GDS)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+$(VIEWS)/pin_order.cfg: flow/pin_order.cfg
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef: scripts/views_layout.tcl $(FINAL_ODB)
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_SDC)
 	@mkdir -p $(VIEWS)
-	$(call run,view_lef,env VIEW_DB=$(FINAL_ODB) VIEW_LEF=$@ $(OWN_OPENROAD) scripts/views_layout.tcl)
+	cp $< $@
 
-$(FINAL_NETLIST): scripts/write_netlist.tcl $(FINAL_ODB)
+# Sign-off's extraction, which the Liberty views are timed on. The copy keeps
+# its date, by which the timing session tells parasitics older than the layout.
+$(VIEWS)/$(TOP)_%.spef: $(VIEW_PARASITICS)
 	@mkdir -p $(VIEWS)
-	$(call run,view_netlist,env VIEW_DB=$(FINAL_ODB) VIEW_NETLIST=$@ $(OWN_OPENROAD) scripts/write_netlist.tcl)
+	cp -p $< $@
 
-# each corner in a session of its own, so that no view takes another's figures
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: scripts/views_timing.tcl scripts/sta_setup.tcl $(FUNC_SDC) $(FINAL_ODB)
-	@mkdir -p $(VIEWS) $(OWN)/views
-	$(call run,view_timing_$*,env CORNER=$(firstword $(subst _, ,$*)) VIEW_DB=$(FINAL_ODB) \
-	  VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef VIEW_LIBERTY=$(VIEWS)/$(TOP)_$*.lib VIEW_SDC=$(OWN)/views/$(TOP)_$*.sdc \
-	  $(OWN_OPENROAD) scripts/views_timing.tcl)
+$(VIEWS)/$(TOP).lef: scripts/views_layout.tcl $(VIEW_ODB)
+	@mkdir -p $(VIEWS)
+	$(call run,view_lef,env VIEW_DB=$(VIEW_ODB) VIEW_LEF=$@ $(VIEW_OPENROAD) scripts/views_layout.tcl)
+
+$(FINAL_NETLIST): scripts/write_netlist.tcl $(VIEW_ODB)
+	@mkdir -p $(VIEWS)
+	$(call run,view_netlist,env VIEW_DB=$(VIEW_ODB) VIEW_NETLIST=$@ $(VIEW_OPENROAD) scripts/write_netlist.tcl)
+
+# Each mode and corner is written in a session of its own, since with several
+# corners loaded the fast view takes the slow corner's delays.
+define view_timing
+$$(VIEWS)/$$(TOP)_$(1)_$(2).lib: scripts/views_timing.tcl scripts/sta_setup.tcl $$(VIEWS)/$$(TOP)_$(1).sdc \
+    $$(VIEWS)/$$(TOP)_$(2).spef $$(VIEW_ODB)
+	@mkdir -p $$(VIEW_READBACK)
+	$$(call run,view_timing_$(1)_$(2),env MODE=$(1) CORNER=$(3) VIEW_DB=$$(VIEW_ODB) SDC=$$(VIEWS)/$$(TOP)_$(1).sdc \
+	  VIEW_SDC=$$(VIEW_READBACK)/$(1)_$(2)_without_driving_cell.sdc PARASITICS=$$(VIEWS)/$$(TOP)_%.spef \
+	  VIEW_LIBERTY=$$@ $$(VIEW_OPENROAD) scripts/views_timing.tcl)
+
+$$(VIEW_READBACK)/timing_$(1)_$(3).txt: scripts/views_check_timing.tcl $$(FINAL_NETLIST) $$(VIEWS)/$$(TOP)_$(1).sdc \
+    $$(VIEWS)/$$(TOP)_$(2).spef
+	@mkdir -p $$(VIEW_READBACK)
+	$$(call run,readback_timing_$(1)_$(3),env CORNER=$(3) NETLIST=$$(FINAL_NETLIST) SDC=$$(VIEWS)/$$(TOP)_$(1).sdc \
+	  SPEF=$$(VIEWS)/$$(TOP)_$(2).spef REPORT=$$@ $$(VIEW_STA) scripts/views_check_timing.tcl)
+
+$$(VIEW_READBACK)/liberty_$(1)_$(3).txt: scripts/views_check_liberty.tcl $$(FINAL_NETLIST) $$(VIEWS)/$$(TOP)_$(1)_$(2).lib
+	@mkdir -p $$(VIEW_READBACK)
+	$$(call run,readback_liberty_$(1)_$(3),env CORNER=$(3) NETLIST=$$(FINAL_NETLIST) \
+	  VIEW_LIBERTY=$$(VIEWS)/$$(TOP)_$(1)_$(2).lib REPORT=$$@ $$(VIEW_STA) scripts/views_check_liberty.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach index,1 2 3,\
+  $(eval $(call view_timing,$(mode),$(word $(index),$(CORNER_NAMES)),$(word $(index),$(CORNERS))))))
+
+$(VIEW_READBACK)/layout.txt: scripts/views_check_layout.tcl $(VIEWS)/$(TOP).lef $(VIEWS)/pin_order.cfg $(VIEW_ODB)
+	@mkdir -p $(VIEW_READBACK)
+	$(call run,readback_layout,env VIEW_LEF=$(VIEWS)/$(TOP).lef REFERENCE=$(VIEW_ODB) PIN_ORDER=$(VIEWS)/pin_order.cfg \
+	  REPORT=$@ $(VIEW_OPENROAD) scripts/views_check_layout.tcl)
+
+$(VIEW_READBACK)/gds.txt: scripts/views_check_gds.py $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef
+	@mkdir -p $(VIEW_READBACK)
+	$(call run,readback_gds,$(PYTHON_EXE) scripts/views_check_gds.py $(VIEWS)/$(TOP).gds --lef $(VIEWS)/$(TOP).lef \
+	  --top $(TOP) --report $@)
 
 # the layout picture of the README and the run records
 picture: $(FINAL_GDS)

@@ -1,23 +1,8 @@
 source scripts/sta_setup.tcl
 
-set corner $::env(CORNER)
-set views [dict get $corners $corner]
-quiet_step "cell Liberty" "read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views cells].lib"
-foreach memory $memories {
-  quiet_step "$memory Liberty" "read_liberty $kit/sg13g2_sram/lib/${memory}_[dict get $views memories].lib"
-}
-quiet_step "database $::env(VIEW_DB)" "read_db $::env(VIEW_DB)"
-
-# The kit's extraction rules hold one process corner, so the three SPEF
-# views differ only in name. Nothing is written to the database after the
-# extraction, which drops the router's patches.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-quiet_step "extraction" "extract_parasitics -ext_model_file $rules"
-quiet_step "SPEF" "write_spef $::env(VIEW_SPEF)"
-
 # write_timing_model counts the clock port's driving cell into every arc, so
-# the views are timed from the functional constraints without it.
-set source [open $::env(FUNC_SDC)]
+# the model is timed from the mode's constraints without set_driving_cell.
+set source [open $::env(SDC)]
 set constraints {}
 set dropped 0
 foreach line [split [read $source] "\n"] {
@@ -31,13 +16,48 @@ foreach line [split [read $source] "\n"] {
   lappend constraints $line
 }
 close $source
+if {!$dropped} {
+  error "$::env(SDC) has no set_driving_cell to leave out"
+}
 set sdc $::env(VIEW_SDC)
 set channel [open $sdc w]
 puts $channel [join $constraints "\n"]
 close $channel
 
-set ::clock_tree_built 1
-quiet_step "constraints $sdc" "read_sdc $sdc"
-quiet_step "parasitics $::env(VIEW_SPEF)" "read_spef $::env(VIEW_SPEF)"
-write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(VIEW_LIBERTY)
-puts "views at $corner: $::env(VIEW_SPEF) and $::env(VIEW_LIBERTY), without $dropped set_driving_cell"
+# one corner in this session, on sign-off's extraction of the layout
+set corner $::env(CORNER)
+set parasitics [read_corner $corner $::env(VIEW_DB) $sdc $::env(PARASITICS)]
+
+set liberty $::env(VIEW_LIBERTY)
+write_timing_model -library_name $::env(TOP)_$::env(MODE)_[dict get $corners $corner name] -cell_name $::env(TOP) $liberty
+
+# The model writes the supply ports as plain inputs. They become the
+# library's supply pins, at the corner's voltage.
+set channel [open $liberty]
+set text [read $channel]
+close $channel
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+  error "$liberty has no nom_voltage"
+}
+set supplies {}
+foreach term [[ord::get_db_block] getBTerms] {
+  set type [$term getSigType]
+  if {$type ni {POWER GROUND}} continue
+  set name [$term getName]
+  set plain "    pin(\"$name\") {\n      direction : input;\n      capacitance : 0.0000;\n    }\n"
+  set supply "    pg_pin(\"$name\") {\n      pg_type : [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}];\n"
+  append supply "      voltage_name : \"$name\";\n    }\n"
+  if {[string first $plain $text] < 0} {
+    error "$liberty has no plain pin $name to turn into a supply pin"
+  }
+  set text [string map [list $plain $supply] $text]
+  lappend supplies "  voltage_map($name, [expr {$type eq "POWER" ? $voltage : 0.0}]);"
+}
+if {![llength $supplies]} {
+  error "the database has no supply port"
+}
+set text [regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1[join $supplies "\n"]\n"]
+set channel [open $liberty w]
+puts -nonewline $channel $text
+close $channel
+puts "timing view of $::env(MODE) at $corner: $liberty, parasitics $parasitics, without $dropped set_driving_cell"
