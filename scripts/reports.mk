@@ -42,11 +42,15 @@ $(foreach mode,func shift,$(eval $(call exception_endpoints,$(mode))))
 stepping-size: $(addprefix stepping-size-,$(STEPPING_RUNS))
 	@for run in $(STEPPING_RUNS); do tail -n 1 $(ANALYSIS)/stepping_$$run.txt; done | tee $(ANALYSIS)/stepping_summary.txt
 
+# The slow session also reads the setup slack on the fast session's hold
+# endpoints, since a delay added there for hold is paid for at slow.
 define stepping_size
-stepping-size-$(1)_$(2):
+stepping-size-$(1)_$(2): $(if $(filter slow,$(2)),stepping-size-$(1)_fast)
 	@mkdir -p $$(ANALYSIS)
 	$$(call run,stepping_$(1)_$(2),env MODE=$(1) CORNER=$(2) SDC=constraints/$$(TOP)_$(1).sdc \
-	  REPORT=$$(ANALYSIS)/stepping_$(1)_$(2).txt $$(ANALYSIS_SESSION) scripts/stepping_size.tcl)
+	  REPORT=$$(ANALYSIS)/stepping_$(1)_$(2).txt \
+	  OTHER_ENDPOINTS=$(if $(filter slow,$(2)),$$(ANALYSIS)/stepping_$(1)_fast.endpoints) \
+	  $$(ANALYSIS_SESSION) scripts/stepping_size.tcl)
 endef
 $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call stepping_size,$(mode),$(corner)))))
 

@@ -98,6 +98,43 @@ if {$corner in $hold_corners} {
     puts $report ""
   }
   lappend summary "[llength $rows] hold endpoints below $hold_margin ns"
+
+  set channel [open [file rootname $::env(REPORT)].endpoints w]
+  foreach row $rows {
+    puts $channel [lindex $row 2]
+  }
+  close $channel
+}
+
+# A hold fix at one corner costs setup at the other, so the setup slack of
+# the other corner's hold endpoints is read here too.
+if {[info exists ::env(OTHER_ENDPOINTS)] && $::env(OTHER_ENDPOINTS) ne ""} {
+  set other [lindex [split [file rootname [file tail $::env(OTHER_ENDPOINTS)]] _] end]
+  set channel [open $::env(OTHER_ENDPOINTS)]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  puts $report "setup slack at $corner on the [llength $names] hold endpoints found at $other"
+  set worst {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend failures "hold endpoint $name found at $other is not in the design"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup]} {
+      lappend failures "no setup slack at $name"
+      continue
+    }
+    puts $report [format "%9.3f  %s" $setup $name]
+    if {$worst eq "" || $setup < $worst} {
+      set worst $setup
+    }
+  }
+  puts $report ""
+  if {$worst ne ""} {
+    lappend summary "setup [format %.3f $worst] ns at worst on the [llength $names] hold endpoints at $other"
+  }
 }
 
 # nets with a pin over the transition limit
