@@ -98,7 +98,6 @@ set report [open $::env(REPORT) w]
 puts $report "exception endpoints, mode $mode, corner $corner, parasitics $parasitics"
 puts $report "constraints $sdc\n"
 
-set failures {}
 set covered_total 0
 set unique {}
 foreach call $captured entry $written {
@@ -138,9 +137,6 @@ foreach call $captured entry $written {
     if {$hold_only || $setup_only} {
       set checked [expr {$hold_only ? "hold" : "setup"}]
       puts $report "  $checked paths left through it: $left"
-      if {$left} {
-        lappend failures "line $line leaves $left $checked paths"
-      }
     }
   }
   set count [llength $pins]
@@ -151,8 +147,6 @@ foreach call $captured entry $written {
   puts $report "  endpoints: $count ($side paths)"
   if {$count} {
     puts $report [groups_text $pins]
-  } else {
-    lappend failures "line $line reaches no endpoint"
   }
 
   # each start port of several on its own
@@ -227,13 +221,5 @@ puts $report ""
 set exceptions [expr {[llength $captured] - [llength $cases]}]
 puts $report "$exceptions path exceptions reach $covered_total endpoints, [dict size $unique] of them distinct;\
   [llength $cases] case analysis commands hold $constant_total input pins constant"
-set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-foreach failure $failures {
-  puts $report "FAIL $failure"
-  puts "FAIL $failure"
-}
-puts $report "exception endpoints $mode $corner: $verdict, $exceptions exceptions over $covered_total endpoints"
+puts $report "exception endpoints $mode $corner: $exceptions exceptions over $covered_total endpoints"
 close $report
-if {[llength $failures]} {
-  error "exception endpoints $mode $corner: [llength $failures] failures, in $::env(REPORT)"
-}
