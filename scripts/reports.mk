@@ -27,7 +27,7 @@ unit-picture:
 
 # endpoints that each exception of each mode reaches, at the slow corner
 exception-endpoints: $(foreach mode,func shift,exception-endpoints-$(mode))
-	@for mode in func shift; do tail -n 1 $(ANALYSIS)/exceptions_$$mode.txt; done
+	@for mode in func shift; do tail -n 1 $(ANALYSIS)/exceptions_$$mode.txt || exit 1; done
 
 define exception_endpoints
 exception-endpoints-$(1):
@@ -40,7 +40,9 @@ $(foreach mode,func shift,$(eval $(call exception_endpoints,$(mode))))
 # hold endpoints within the second stepping's added uncertainty, and nets
 # over its transition limit, in each mode at each corner
 stepping-size: $(addprefix stepping-size-,$(STEPPING_RUNS))
-	@for run in $(STEPPING_RUNS); do tail -n 1 $(ANALYSIS)/stepping_$$run.txt; done | tee $(ANALYSIS)/stepping_summary.txt
+	@for run in $(STEPPING_RUNS); do tail -n 1 $(ANALYSIS)/stepping_$$run.txt || exit 1; done \
+	  > $(ANALYSIS)/stepping_summary.txt
+	@cat $(ANALYSIS)/stepping_summary.txt
 
 # The slow session also reads the setup slack on the fast session's hold
 # endpoints, since a delay added there for hold is paid for at slow.
@@ -56,7 +58,9 @@ $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call stepping_siz
 
 # worst setup and hold path in each mode at the slow and fast corners
 worst-paths: $(addprefix worst-paths-,$(WORST_RUNS))
-	@for run in $(WORST_RUNS); do tail -n 1 $(ANALYSIS)/worst_$$run.txt; done | tee $(ANALYSIS)/worst_summary.txt
+	@for run in $(WORST_RUNS); do tail -n 1 $(ANALYSIS)/worst_$$run.txt || exit 1; done \
+	  > $(ANALYSIS)/worst_summary.txt
+	@cat $(ANALYSIS)/worst_summary.txt
 
 define worst_paths
 worst-paths-$(1)_$(2):
