@@ -242,6 +242,71 @@ Hold buffers stay within 6% of the standard-cell area in the base revision, abou
 inputs in use are about 780 pins. One ``sg13g2_dlygate4sd3_1`` on each (16.33 um2, 0.66 ns at slow) would take 12,700 um2,
 so the budget holds even where the early memory clock falls short.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Both modes carry the same six path exceptions and one case analysis, each with its reason written above it in the
+constraints. The path exceptions cover the two clock-domain crossings of the ingress and the two reset ports, and
+nothing else is cut or relaxed. Sign-off counts 14 exceptions over 3,898 endpoints in run r08. That is the six path
+exceptions and the case analysis of each mode, with an endpoint counted once for each path exception that reaches it
+(100 in ``func`` and 3,798 in ``shift``). The counts below were found in OpenSTA on run r08's final database with
+``make exception-endpoints`` (``scripts/exception_endpoints.tcl``), and their totals agree with sign-off's.
+
+.. list-table:: Timing exceptions and the endpoints that they reach (run r08)
+   :header-rows: 1
+   :widths: 24 24 26 26
+
+   * - Constraint
+     - Reason
+     - ``func``
+     - ``shift``
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``, 0 in ``func`` and 1 in ``shift``
+     - Holds scan shift and the reset bypass off in functional mode, and on in shift mode
+     - The scan enable (``SCE``) of all 6,154 scan registers and 14 clock gates, and 1,185 other input pins, at 0
+     - The same 6,168 register and gate pins at 1, and 1,186 other input pins
+   * - ``set_max_delay`` of one core period with ``-ignore_clock_latency``, from ``clk_fe`` to ``clk_core``
+     - A step of the Gray write pointer reaches its synchronizer within one sample, and the FIFO word that it selects
+       with it
+     - 40 endpoints: the first stage of the write-pointer synchronizer (4), the registers that take a FIFO word
+       (``sample_data``, ``sample_slot``, ``sample_subframe``, ``sample_lost_seen``, 35) and the first stage of the
+       front-end reset's crossing into the core half (1)
+     - The same 40, bounded to 40 ns
+   * - ``set_max_delay`` of one core period with ``-ignore_clock_latency``, from ``clk_core`` to ``clk_fe``
+     - A step of the Gray read pointer reaches its synchronizer within one sample
+     - 4 endpoints: the first stage of the read-pointer synchronizer
+     - The same 4, bounded to 40 ns
+   * - ``set_false_path -hold`` from ``clk_fe`` to ``clk_core``
+     - The clocks are asynchronous, so the crossing has no hold relation
+     - The 40 endpoints of the write-pointer bound, with no hold path left
+     - The same 40
+   * - ``set_false_path -hold`` from ``clk_core`` to ``clk_fe``
+     - As above, for the read pointer
+     - The 4 endpoints of the read-pointer bound, with no hold path left
+     - The same 4
+   * - ``set_max_delay`` of one core period with ``-ignore_clock_latency``, from ``rst_core_n`` and ``rst_fe_n``
+     - The resets assert asynchronously and are released through their synchronizers, which test mode bypasses
+     - 6 endpoints: the reset pins of both flops of the core and the front-end reset synchronizers (4), and the
+       test-mode inputs of the two reset bypass cells, where ``test_mode`` at 0 ends the path (2)
+     - 1,855 endpoints, bounded to 40 ns: the reset pin of every register with an asynchronous reset. They are
+       742 in the parser, 305 in the arbiter, 290 in the ingress, 189 in the lane, 138 in the status merger, 115 in
+       the re-estimator, 68 in symbol staging and 8 in the ring port slices
+   * - ``set_false_path -hold`` from ``rst_core_n`` and ``rst_fe_n``
+     - An asynchronous reset has no hold relation to either clock
+     - The 6 endpoints of the reset bound, with no hold path left
+     - The same 1,855
+   * - Path exceptions in all
+     -
+     - 100 endpoints, 50 of them distinct
+     - 3,798 endpoints, 1,899 of them distinct
+
+With ``test_mode`` at 0 the reset ports' bound reaches only the synchronizers. ``rst_core_n`` reaches all six
+endpoints, because either reset clears both halves of the ingress, and ``rst_fe_n`` reaches three of them: the two
+flops of the front-end synchronizer and the bypass cell of the front-end reset. With ``test_mode`` at 1 the
+synchronizers are bypassed and the bound applies to the reset pin of every register with an asynchronous reset.
+``rst_core_n`` then reaches all 1,855 of them and ``rst_fe_n`` the 22 registers of the ingress's front half (its
+synchronizer, the sample and write-pointer registers and the read-pointer synchronizer). The other 4,299 registers
+have no asynchronous reset, and their reset pins are tied high.
+
 Power grid
 ----------
 
