@@ -40,12 +40,15 @@ foreach memory $memories {
   read_step "$memory Liberty" "read_liberty $kit/sg13g2_sram/lib/${memory}_[dict get $views memories].lib"
 }
 
-# netlist, constraints of the mode with the tree built, parasitics
+# The SDC sets its port delays from the registers' mean clock arrival, so the
+# parasitics are read ahead of it, as sign-off reads them. Read the other way
+# round, the reference register is chosen on unloaded wires, and the fast
+# corner showed 42 ps less hold slack at the scan inputs.
 read_step "netlist" "read_verilog $::env(NETLIST)"
 read_step "link" "link_design $::env(TOP)"
+read_step "parasitics" "read_spef $::env(SPEF)"
 set clock_tree_built 1
 read_step "constraints" "read_sdc $::env(SDC)"
-read_step "parasitics" "read_spef $::env(SPEF)"
 
 # Every driver with a load must be annotated. The tree's dummy loads and the
 # unread memory outputs drive nets without a load, which have no wires.

@@ -16,7 +16,8 @@ PINS = [
     ("VDD", "INOUT", "POWER", "TopMetal2", (0.0, 13.6, WIDTH, 15.8)),
     ("VSS", "INOUT", "GROUND", "TopMetal2", (0.0, 51.4, WIDTH, 53.6)),
 ]
-PIN_ORDER = """# edge   layer   from    to      pins in order
+PIN_ORDER = """# written by tests/cases/views_cases.py
+# edge   layer   from    to      pins in order
 west     Metal3  10      50      clk_core rst_core_n
 north    Metal2  20      80      sym_valid sym_ready
 south    Metal2  40      60      fe_valid
