@@ -1,4 +1,4 @@
-include = "signoff/krabi_rlic.limits.toml"
+include = ["signoff/krabi_rlic.limits.toml", "signoff/krabi_rlic.power.toml"]
 design = "design.json"
 patience = 3
 
