@@ -363,7 +363,8 @@ What was not run
 ----------------
 
 * The ECO revision's views were not built, because the ECO database did not exist when this was written. The ECO path of
-  ``make views`` was checked only by a dry run of make.
+  ``make views`` was run once with the ECO's SDCs on the r08 layout and parasitics in place of the ECO's, and every
+  readback passed. Those files were not kept.
 * No chip-level flow has read the views. The readback is the block's own.
 * The supply feed points and the block's drop with them are left open above.
 * The Liberty views carry no power data and have no capture-mode view. The signed-off modes are ``func`` and ``shift``.
