@@ -23,11 +23,152 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# tree
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_antennanp}
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+
+# The clock gates' outputs get plain names, since the tree builder reads no
+# escaped brackets in its list of nets.
+set gate_nets {}
+set index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  $net rename clock_gate_net_$index
+  lappend gate_nets clock_gate_net_$index
+  incr index
+}
+
+# buffers along a straight wire, at most 820 um apart, the last at its end
+set clock_buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+proc buffered_wire {net from to name} {
+  global block clock_buffer_master
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / 820.0)))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / double($count)}]
+    set buffer [odb::dbInst_create $block $clock_buffer_master ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  return $net
+}
+
+proc location {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+
+proc midpoint {a b} {
+  return [list [expr {([lindex $a 0] + [lindex $b 0]) / 2.0}] [expr {([lindex $a 1] + [lindex $b 1]) / 2.0}]]
+}
+
+# clk_core trunk and taps
+# The trunk runs from the west pin, at the pin's height, to the middle of the
+# ring row and splits there by halves. Each split point lies midway between
+# the two below it, so every tap ends the same length of wire and the same
+# number of buffers from the pin. The north-west tap hangs from the split
+# above rings 0 and 1, beside their taps.
+set core_port [$block findBTerm clk_core]
+set core_net [$core_port getNet]
+set pin_box [lindex [[lindex [$core_port getBPins] 0] getBoxes] 0]
+set trunk_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set rings {}
+set stores {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "RM_IHPSG13_1P_2048x64_c2_bm_bist"} {
+    regexp {(\d+)\D*$} [$inst getName] -> ring
+    lappend rings [list $ring $inst]
+  } elseif {$master eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    lappend stores $inst
+  }
+}
+set rings [lmap entry [lsort -integer -index 0 $rings] {lindex $entry 1}]
+set taps {}
+foreach memory $rings {
+  set box [$memory getBBox]
+  lappend taps [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $trunk_y]
+}
+set pairs [lmap {a b} $taps {midpoint $a $b}]
+set halves [lmap {a b} $pairs {midpoint $a $b}]
+set centre [midpoint {*}$halves]
+set store_pin_y [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap store $stores {[$store getBBox] yMin}]]]
+set north_west [list [lindex $pairs 0 0] [expr {$store_pin_y - 30.0}]]
+
+set core_sinks {}
+foreach iterm [$core_net getITerms] {
+  lappend core_sinks $iterm
+  $iterm disconnect
+}
+set centre_net [buffered_wire $core_net [list [ord::dbu_to_microns [$pin_box xMax]] $trunk_y] $centre clock_trunk]
+set half_nets [list [buffered_wire $centre_net $centre [lindex $halves 0] clock_west] \
+  [buffered_wire $centre_net $centre [lindex $halves 1] clock_east]]
+set pair_nets {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set half [expr {$pair / 2}]
+  lappend pair_nets [buffered_wire [lindex $half_nets $half] [lindex $halves $half] [lindex $pairs $pair] clock_pair_$pair]
+}
+set tap_nets {}
+for {set ring 0} {$ring < 8} {incr ring} {
+  set pair [expr {$ring / 2}]
+  lappend tap_nets [buffered_wire [lindex $pair_nets $pair] [lindex $pairs $pair] [lindex $taps $ring] clock_tap_$ring]
+}
+lappend tap_nets [buffered_wire [lindex $pair_nets 0] [lindex $pairs 0] $north_west clock_tap_north_west]
+set tap_points [concat $taps [list $north_west]]
+
+# Each register and clock gate joins the nearest tap.
+foreach iterm $core_sinks {
+  lassign [location $iterm] x y
+  set best 0
+  set best_distance ""
+  set tap 0
+  foreach point $tap_points {
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+    incr tap
+  }
+  $iterm connect [lindex $tap_nets $best]
+}
+foreach net $tap_nets {
+  puts "[$net getName]: [expr {[llength [$net getITerms]] - 1}] sinks"
+}
+
+# clk_fe trunk to the ingress at the centre channel
+set fe_port [$block findBTerm clk_fe]
+set fe_net [$fe_port getNet]
+set fe_box [lindex [[lindex [$fe_port getBPins] 0] getBoxes] 0]
+set fe_sinks {}
+set fe_x 0.0
+set fe_y 0.0
+foreach iterm [$fe_net getITerms] {
+  lappend fe_sinks $iterm
+  lassign [location $iterm] x y
+  set fe_x [expr {$fe_x + $x}]
+  set fe_y [expr {$fe_y + $y}]
+  $iterm disconnect
+}
+set fe_centre [list [expr {$fe_x / [llength $fe_sinks]}] [expr {$fe_y / [llength $fe_sinks]}]]
+set fe_tap [buffered_wire $fe_net [list [ord::dbu_to_microns [$fe_box xMax]] [lindex $fe_centre 1]] $fe_centre clock_fe_trunk]
+foreach iterm $fe_sinks {
+  $iterm connect $fe_tap
+}
+detailed_placement
+
+# leaves, built per tap and per clock gate
+clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] [list [$fe_tap getName]] $gate_nets] \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 400 -apply_ndr none -repair_clock_nets
 
 # Each clock gate drives one buffer, which takes its branch.
 set index 0
@@ -37,7 +178,7 @@ foreach inst [$block getInsts] {
   set location [$inst getLocation]
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
     -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-    -buffer_name clock_gate_buffer_$index -net_name clock_gate_net_$index
+    -buffer_name clock_gate_buffer_$index -net_name clock_gate_root_$index
   incr index
 }
 
@@ -229,6 +370,101 @@ proc driver_of {net} {
   return ""
 }
 
+# The head of a register's branch is the nearest pin above it that is a clock
+# gate's clock input or a load of a tap net.
+proc branch_head {iterm} {
+  global tap_net_names
+  while 1 {
+    set net [$iterm getNet]
+    if {[$net getName] in $tap_net_names} {
+      return $iterm
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input ne "NULL"} {
+      return $input
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+proc branches {} {
+  global block
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set clock [$inst findITerm CLK]
+    if {[clock_root [$clock getNet]] ne "clk_core"} continue
+    set head [branch_head $clock]
+    if {$head ne ""} {
+      dict lappend groups $head [arrival $clock]
+    }
+  }
+  return $groups
+}
+
+proc report_branches {title} {
+  set all {}
+  puts "branches $title, register arrivals at slow on the estimate"
+  dict for {head arrivals} [branches] {
+    set arrivals [lsort -real $arrivals]
+    lappend all {*}$arrivals
+    puts [format "  %-48s %5d registers  min %.3f  mean %.3f  max %.3f ns" \
+      "[[$head getInst] getName]/[[$head getMTerm] getName]" [llength $arrivals] [lindex $arrivals 0] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
+  }
+  set all [lsort -real $all]
+  puts [format "  all %d registers: min %.3f  mean %.3f  max %.3f  skew %.3f ns" [llength $all] [lindex $all 0] \
+    [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
+}
+
+# Branches whose registers are clocked early get buffers ahead of their head
+# until their mean arrival is within 0.1 ns of the latest branch's. Gated
+# branches pass the clock gate and its buffer, and the leaves under each tap
+# differ in depth with their number of registers.
+proc balance_branches {rounds} {
+  global block
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    dict for {head arrivals} [branches] {
+      dict set means $head [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set added 0
+    dict for {head mean} $means {
+      if {$latest - $mean <= 0.1} continue
+      set inst [$head getInst]
+      set name clock_balance_${round}_$added
+      set delay [odb::dbInst_create $block $delay_master $name]
+      set delay_net [odb::dbNet_create $block $name]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect [$head getNet]
+      [$delay findITerm X] connect $delay_net
+      $head disconnect
+      $head connect $delay_net
+      $delay setLocation {*}[$inst getLocation]
+      $delay setPlacementStatus PLACED
+      incr added
+    }
+    puts "branch balance round $round: latest mean [format %.3f $latest] ns, $added delay buffers"
+    if {!$added} break
+    detailed_placement
+  }
+}
+
+set tap_net_names [lmap net $tap_nets {$net getName}]
+report_branches "as built"
+balance_branches 12
+estimate_parasitics -placement
+report_branches "balanced"
+
+
 # the ungated nets from the root down to a register's clock pin, with arrivals
 proc ancestors {inst} {
   set nets {}
@@ -274,7 +510,18 @@ dict for {memory reference} $references {
   $buffer setLocation [$pin xCenter] [expr {[$pin yMax] + [ord::microns_to_dbu 8.0]}]
   $buffer setPlacementStatus PLACED
   set target [expr {[mean_arrival $reference] - $memory_lead}]
-  set chain [ancestors [median_register $reference]]
+  set chain {}
+  set lineage [ancestors [median_register $reference]]
+  foreach entry $lineage {
+    set box [[lindex $entry 2] getBBox]
+    if {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yMax]) < [ord::microns_to_dbu 700.0]} {
+      lappend chain $entry
+    }
+  }
+  if {![llength $chain]} {
+    puts "WARNING: no net of the tree within 700 um of [$memory getName]'s clock pin, [llength $lineage] farther"
+    set chain $lineage
+  }
   set best 0
   set best_cost ""
   for {set level 0} {$level < [llength $chain]} {incr level} {
