@@ -318,11 +318,34 @@ supply pins, where the chip's grid feeds it. ``VDDARRAY!`` is joined to ``VDD``.
 Clock tree
 ----------
 
-``clk_core`` enters at the middle of the west edge. A buffered trunk runs to the band's centre and then divides into
-eight taps, one above each ring memory. The leaves are built from the taps. Each memory's clock pin hangs on its tap ahead
-of the leaves. Every clock pin, the memories' ``A_CLK`` and the clock gates' outputs included, sees at most 150 ps of slew
-at the typical corner (about 0.23 ns at slow), so each clock gate drives a buffer. Port registers on the west and north
-edges are balanced to within 0.3 ns of their mean. ``clk_fe`` has its own small tree at the centre channel.
+``clk_core`` enters at the west edge, 966.7 um above the die's lower edge. A trunk of ``sg13g2_buf_16`` runs from the pin at
+that height to the middle of the ring row and splits there by halves: into two branches that end midway along each half
+of the row, then into four that end between the ring memories of a pair, then into eight taps, each at the centre of its
+ring memory above the memory's port slice. Each split point lies midway between the two below it, so every tap ends the
+same length of wire and the same number of buffers from the pin. A ninth tap, for the context and symbol memories and
+the registers around them, hangs from the split above rings 0 and 1 and stands 30 um below their pins. Buffers on the
+trunk stand at most 820 um apart, so a tap is eight buffers from the pin.
+
+Every register and clock gate joins the nearest tap. The leaves are built under each tap and each clock gate by the
+stock tree builder, with clusters of at most eight sinks (the Liberty fanout limit of the kit) and buffers at most
+400 um apart, and every clock gate drives one buffer, which takes its branch. A branch is the registers under one clock
+gate or under one tap's ungated leaves. Branches differ by the gate and its buffer and by the depth of their leaves, so
+each branch whose mean arrival at the slow corner is more than 0.1 ns ahead of the latest gets a ``sg13g2_buf_4`` ahead of
+its head, over up to twelve rounds on the placement estimate. Each memory's ``A_CLK`` is driven by its own ``sg13g2_buf_8``
+beside the pin, fed from a net of its tap ahead of the leaves and moved up or down the tap's nets, or given buffers ahead
+of it, until it leads its port slice by 0.5 to 0.8 ns at the slow corner (0.65 ns aimed). The context and symbol
+memories lead the 64 registers nearest their clock pins.
+
+Every clock pin, the memories' ``A_CLK`` and the clock gates' outputs included, sees at most 150 ps of slew at the
+typical corner (about 0.23 ns at slow); a pass after the tree is built gives every net of the tree with a pin over
+0.14 ns at slow on the estimate a stronger driver or a buffer near the slow pins. Port registers on the west and north
+edges are balanced to within 0.3 ns of their mean. ``clk_fe`` enters at the west edge beside ``clk_core`` and has its own
+trunk to the centre of the ingress registers at the centre channel, with leaves built there.
+
+The trunk is the floor of the insertion delay. The east taps lie about 6 mm of wire from the west pin, and eight
+buffers with their wire take about 2.1 ns at the slow corner before the leaves, the clock gates and the balancing
+buffers. The aim of 2.5 ns of insertion at slow is therefore not met by this tree (run records r09 onward give the
+figures), while register skew is held to the aim of 0.6 ns.
 
 Second stepping
 ---------------
