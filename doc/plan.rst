@@ -180,8 +180,12 @@ The controller, the status link, the clocks and the scan ports use the west edge
 The eight ring memories form one row along the south edge, flipped (``MX``) so that their pins face north into the logic
 band. They stand 20 um apart, with a 60 um channel between ring 3 and ring 4 that carries the sample input north. The
 channels are blocked for standard cells. The context and symbol memories stand at the north edge at the west end, with
-their pins facing south. Each ring port slice is placed against its memory's pin face. The arbiter and the lane sit at the
-middle of the band, so the farthest memory is about 3.3 mm away. The 64-bit buses run east and west on Metal3 and Metal5,
+their pins facing south. Each ring port slice is placed against its memory's pin face. The lane sits at the middle of the band
+and the arbiter west of it, beside the parser and the re-estimator that it serves (run r08: lane centroid at x = 2,875 um,
+arbiter at 1,993 um, against the ring row's centre at 3,240 um), so the farthest memory is about 4.0 mm from the arbiter. The
+paths into the ring memories keep 4.5 ns or more of slack at placement (run r05: 5.67 ns into ring 0 and 4.55 ns into ring 7),
+so the placer's choice is kept. Fencing the arbiter and the lane at the middle of the band stopped the tools twice (run
+record r09). The 64-bit buses run east and west on Metal3 and Metal5,
 and Metal5 also crosses the memories. Pins are placed by a script from the written pin order, on Metal3 at the west edge
 and Metal2 at the north and south edges.
 
