@@ -31,6 +31,7 @@ proc spread {values} {
 
 # insertion delay and skew at the registers of each clock
 set register_arrival {}
+set register_instance {}
 puts $report [format "%-8s %9s %8s %8s %8s %8s" clock registers min mean max skew]
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
@@ -40,6 +41,9 @@ foreach clock [all_clocks] {
     if {$kind eq "register"} {
       set value [arrival $pin]
       dict set register_arrival [get_full_name [$pin instance]] $value
+      if {$clock_name eq "clk_core"} {
+        dict set register_instance [get_full_name [$pin instance]] [$pin instance]
+      }
       lappend arrivals $value
     }
   }
@@ -136,6 +140,55 @@ foreach ring [lsort -dictionary [lmap ring $rings {get_full_name $ring}]] {
   puts $report [format "%-28s %9d %8.3f %8.3f %8.3f" $ring [llength $leads] $memory_arrival $low $high]
   if {$corner eq "slow" && ($low < [lindex $lead_window 0] || $high > [lindex $lead_window 1])} {
     lappend failures "$ring leads its port slice by [format %.3f $low] to [format %.3f $high] ns"
+  }
+}
+
+# Registers by the nearest tap of the planned tree (a ring memory's centre at
+# the clock pin's height, and the north-west tap below the context and symbol
+# memories), for the record only.
+if {[file extension $::env(DESIGN)] eq ".odb"} {
+  set block [ord::get_db_block]
+  set pin_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+  set tap_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set taps {}
+  set stores {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set master [[$inst getMaster] getName]
+    if {$master eq "RM_IHPSG13_1P_2048x64_c2_bm_bist"} {
+      regexp {(\d+)\D*$} [$inst getName] -> ring
+      dict set taps "ring $ring" [list [expr {([$box xMin] + [$box xMax]) / 2}] $tap_y]
+    } elseif {$master eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+      lappend stores [$box yMin]
+    }
+  }
+  set taps [lsort -stride 2 -dictionary $taps]
+  set first_pair [expr {([lindex [dict get $taps "ring 0"] 0] + [lindex [dict get $taps "ring 1"] 0]) / 2}]
+  dict set taps "north-west" [list $first_pair [expr {[tcl::mathfunc::min {*}$stores] - [ord::microns_to_dbu 30.0]}]]
+  set by_tap {}
+  dict for {name instance} $register_instance {
+    set value [dict get $register_arrival $name]
+    set inst [sta::sta_to_db_inst $instance]
+    set location [$inst getLocation]
+    set best ""
+    set best_distance ""
+    dict for {tap point} $taps {
+      set distance [expr {abs([lindex $location 0] - [lindex $point 0]) + abs([lindex $location 1] - [lindex $point 1])}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $tap
+        set best_distance $distance
+      }
+    }
+    dict lappend by_tap $best $value
+  }
+  puts $report "
+clk_core registers by nearest tap"
+  puts $report [format "%-12s %9s %8s %8s %8s %8s" tap registers min mean max skew]
+  dict for {tap point} $taps {
+    if {![dict exists $by_tap $tap]} continue
+    lassign [spread [dict get $by_tap $tap]] low mean high
+    puts $report [format "%-12s %9d %8.3f %8.3f %8.3f %8.3f" $tap [llength [dict get $by_tap $tap]] $low $mean $high \
+      [expr {$high - $low}]]
   }
 }
 
