@@ -181,8 +181,7 @@ if {[file extension $::env(DESIGN)] eq ".odb"} {
     }
     dict lappend by_tap $best $value
   }
-  puts $report "
-clk_core registers by nearest tap"
+  puts $report "\nclk_core registers by nearest tap"
   puts $report [format "%-12s %9s %8s %8s %8s %8s" tap registers min mean max skew]
   dict for {tap point} $taps {
     if {![dict exists $by_tap $tap]} continue
