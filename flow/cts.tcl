@@ -48,7 +48,7 @@ proc buffered_wire {net from to name} {
   for {set index 1} {$index <= $count} {incr index} {
     set x [expr {$x0 + ($x1 - $x0) * $index / double($count)}]
     set y [expr {$y0 + ($y1 - $y0) * $index / double($count)}]
-    set buffer [odb::dbInst_create $block $clock_buffer_master ${name}_$index]
+    set buffer [odb::dbInst_create $block $clock_buffer_master ${name}_buffer_$index]
     set output [odb::dbNet_create $block ${name}_$index]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -440,9 +440,8 @@ proc balance_branches {rounds} {
     dict for {head mean} $means {
       if {$latest - $mean <= 0.1} continue
       set inst [$head getInst]
-      set name clock_balance_${round}_$added
-      set delay [odb::dbInst_create $block $delay_master $name]
-      set delay_net [odb::dbNet_create $block $name]
+      set delay [odb::dbInst_create $block $delay_master clock_balance_buffer_${round}_$added]
+      set delay_net [odb::dbNet_create $block clock_balance_${round}_$added]
       $delay_net setSigType CLOCK
       [$delay findITerm A] connect [$head getNet]
       [$delay findITerm X] connect $delay_net
