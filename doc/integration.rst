@@ -80,16 +80,40 @@ shapes of 2.2 x 1.64 um. Metal5 stripes carry the supply down to the memories an
 Supply feed
 ~~~~~~~~~~~
 
-The chip's grid feeds the block on its TopMetal2 straps. The feed points for the run of record, and the drop they give,
-are to be entered here from the run of record's power-grid analysis.
+The chip's grid must join every TopMetal2 strap at both ends, at the west edge (x = 0) and at the east edge
+(x = 6,479.52 um), for example through TopVia2 from chip TopMetal1 straps that run along those edges. The block's figures
+assume no other feed. The TopMetal1 strap ends on the north and south edges may be left unconnected, and the chip must
+draw nothing on Metal1 to TopMetal2 over the block.
+
+``signoff/krabi_rlic.power.toml`` lists these 82 feed points (40 for ``VDD``, 42 for ``VSS``), each on the strap's centre
+line half a strap width in from the die edge. ``make power-sources`` writes it from the routed DEF, and
+``own-power-sources`` fails when it no longer matches the DEF's straps.
+
+On sign-off's workload (35.75 mW at the typical corner, r08) each rail carries 29.8 mA, of which 20.3 mA enters at the west
+edge and 9.5 mA at the east edge. The largest current at one strap end is 1.40 mA.
 
 IR drop
 ~~~~~~~
 
-The specification limits the static drop to 3% on each rail, and in the chip the block's drop adds to the drop of the
-chip's grid down to the straps, so the two levels share that limit. In run r08 the block's own drop was 0.071% (0.86 mV)
-with every TopMetal2 pin taken as a feed point, which is an ideal feed. The block's share with the chip's feed points is
-to be entered from the run of record, and the chip's grid keeps the remainder of 3% down to the straps.
+The specification limits the static drop to 3% on each rail. In the chip the block's drop adds to that of the chip's
+grid down to the strap ends, so the two levels share the limit. With the feed above, the block's own drop is:
+
+.. list-table:: Static drop inside the block, from the strap ends to the cells (r08, typical corner)
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Share of 3%
+   * - ``VDD``
+     - 7.17 mV (0.598%)
+     - 0.6%
+   * - ``VSS``
+     - 7.11 mV (0.592%)
+     - 0.6%
+
+The chip's grid keeps 2.4% on each rail (28.8 mV) down to every strap end. With one edge unfed, the block's own drop
+rises to 1.09% with the west ends alone and to 2.25% with the east ends alone (r08), so the west edge in particular
+must be fed.
 
 Clocks
 ------

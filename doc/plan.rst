@@ -314,10 +314,47 @@ have no asynchronous reset, and their reset pins are tied high.
 Power grid
 ----------
 
-Metal1 carries the cell rails. Metal5 stripes cross each memory to reach its Metal4 supply pins (``VDD!``, ``VDDARRAY!``
-and ``VSS!``). TopMetal1 carries vertical straps and TopMetal2 horizontal straps, and the TopMetal2 straps are the block's
-supply pins, where the chip's grid feeds it. ``VDDARRAY!`` is joined to ``VDD``. The static drop limit is 3% on each of
-``VDD`` and ``VSS``.
+Metal1 carries the cell rails. Metal5 stripes cross each memory to reach its Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``), and ``VDDARRAY!`` is joined to ``VDD``. TopMetal1 carries vertical straps and TopMetal2
+horizontal straps, each 2.2 um wide at a pitch of 75.6 um for each net, with ``VDD`` and ``VSS`` alternating every
+37.8 um. The TopMetal2 straps run the full width of the die and are the block's supply pins.
+
+The block owns Metal1 to TopMetal2 over its whole area, and the demodulator array and the uplink front end lie against
+its north and south edges. The chip's grid can therefore join the block only at its west and east edges, where the
+chip's vertical TopMetal1 straps pass the ends of the TopMetal2 straps. The block is signed off with each TopMetal2 strap
+fed at its two ends and nowhere else. This is the least that a chip can offer with both edges reachable, and it takes
+no credit for the TopMetal1 strap ends on the north and south edges, which the neighbours may cover.
+
+The drop is set by the TopMetal2 straps. Half a strap is 3,240 um long and 2.2 um wide, 1,473 squares of 0.0145 ohm or
+21.4 ohm, so the 20 ``VDD`` straps give 1.07 ohm for each half of the die. The rail's 29.8 mA (35.75 mW at 1.2 V),
+drawn evenly along the straps and fed from both ends, drops I R / 4 = 8.0 mV (0.66%) at the middle. The static drop
+limit is 3% on each of ``VDD`` and ``VSS``.
+
+.. list-table:: Static drop on run r08's database (sign-off power and ir, typical corner, 35.75 mW)
+   :header-rows: 1
+
+   * - Feed
+     - ``VDD``
+     - ``VSS``
+     - Worst node
+   * - Both ends of every strap (signed off)
+     - 7.17 mV (0.598%)
+     - 7.11 mV (0.592%)
+     - under the lane, ``VDD`` at (3,333.36, 1,240.35) um
+   * - West ends only
+     - 13.1 mV (1.088%)
+     - 13.0 mV (1.081%)
+     - under the lane, ``VDD`` at (3,662.16, 1,376.43) um
+   * - East ends only
+     - 27.0 mV (2.250%)
+     - 26.5 mV (2.212%)
+     - at the west end, ``VDD`` at (627.60, 1,119.39) um
+
+The worst nodes with both ends fed lie near the middle of the die, as the estimate expects. The load is not even along
+the die, because the controller and the lane draw most of the current and the ring memories to the east little of it.
+Fed from the east alone, the drop reaches 2.25%, which leaves the chip's grid only 0.75%. Both edges are therefore
+required. The largest current density with both ends fed is below 50% of the technology LEF's limit on every layer
+(``make supply-report``).
 
 Clock tree
 ----------
