@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
 the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second review of the
 plan followed, again by reading alone. Each finding below held for the plan as it then stood. The table gives the failing
 case, its severity, the fix now in the Krabi-RLIC plan and interface, and the test or run that covers it. Bench runs are
-named by their plusargs.
+named by their plusargs. Findings C1 to C7 come from a reading of the routed base of run r08.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,8 @@ named by their plusargs.
        sign-off
      - serious
      - The ECO's SDC sets 0.7 ns and 60 ps of hold uncertainty, and the base repairs data nets toward 0.7 ns
-     - ECO sign-off run with a planted net over 0.7 ns
+     - ECO sign-off run, whose electrical check holds every core pin to the ECO constraints' 0.7 ns (worst pin
+       reported against 0.700 ns)
    * - R7
      - Port budgets were computed without the 0.35 ns setup uncertainty
      - minor
@@ -107,3 +108,45 @@ named by their plusargs.
      - The timing command names its ring memory and is refused with reason 4 unless that memory is the next to fill. The
        echo names the memory that received the states
      - bench ``test=timing``
+   * - C1
+     - The routed base of run r08 passed sign-off with the stock tree builder's tree: register skew 1.59 ns at slow,
+       four ring memories outside the 0.5 to 0.8 ns clock lead, and no trunk or taps as the plan describes
+     - serious
+     - The tree is the plan's trunk with a tap above each ring memory and one at the north-west memories, with leaves
+       per tap and per clock gate and branches balanced by mean arrival. Skew fell to 0.72 ns. The leads of rings 0
+       to 2 and the port register window still miss after three attempts, and stay listed as pending
+     - runs r08, r09 and r10, ``make own-clock-tree``
+   * - C2
+     - The arbiter sits 1.25 mm west of the ring row's centre, so the farthest memory is 4.0 mm from it, not the plan's
+       3.3 mm
+     - minor
+     - None needed: the paths into the ring memories keep 4.5 ns or more of slack at placement, and two fenced
+       placements stopped the tools. The plan states the measured placement
+     - run r09 record, ``make unit-picture``
+   * - C3
+     - IR drop was judged with the grid fed at every TopMetal2 pin, which shows little
+     - serious
+     - The grid is fed at both ends of each TopMetal2 strap, where the chip's grid can reach it. The drop is 0.60%
+       per rail, and 2.25% with the east ends alone, so both edges must be fed
+     - sign-off ``ir`` in run r09, ``own-power-sources``
+   * - C4
+     - The kit's extra DRC rules had never been run
+     - minor
+     - Run once on the base of record with their own output folder
+     - run r09 record
+   * - C5
+     - The timing exceptions had no table of the endpoints that each reaches
+     - minor
+     - The plan's timing section lists each exception, its reason and its endpoints in both modes
+     - ``make exception-endpoints``
+   * - C6
+     - The second stepping's size was not known before the ECO
+     - minor
+     - The base repairs data nets toward 0.7 ns. The endpoints under 0.02 ns of hold and the nets over 0.7 ns are
+       counted on the base of record
+     - ``make stepping-size``, run r09 record
+   * - C7
+     - The run records showed no worst path per mode and corner
+     - minor
+     - Each run record from r09 on shows sign-off's worst setup and hold path in each mode and corner
+     - ``scripts/signoff_paths.py``, run r09 record
