@@ -1,15 +1,15 @@
 name,figure,value
 krabi_rlic,bench_lane_slot_cycles,16449
-krabi_rlic,cell_area_um2,949771
+krabi_rlic,cell_area_um2,953966
 krabi_rlic,core_area_um2,9.93894e+06
 krabi_rlic,die_area_um2,1.01154e+07
 krabi_rlic,excepted_endpoints,3898
 krabi_rlic,exceptions,14
-krabi_rlic,hold_slack_ns,0.054981
+krabi_rlic,hold_slack_ns,0.046381
 krabi_rlic,max_delays_ns,51.764
 krabi_rlic,period_ns,11.764
-krabi_rlic,power_mw,35.7501
-krabi_rlic,setup_slack_ns,0.136132
+krabi_rlic,power_mw,37.1358
+krabi_rlic,setup_slack_ns,0.163267
 krabi_rlic,synth_cells,97786
 krabi_rlic,timed_endpoints,30184
-krabi_rlic,wire_length_um,4.87216e+06
+krabi_rlic,wire_length_um,4.81911e+06
