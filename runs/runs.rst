@@ -86,3 +86,21 @@ Krabi-RLIC runs
      - 0
      - 0 (router), DRC deck clean
      - 0.9498
+   * - r09
+     - 11a6b8d
+     - routed GDS, SIGNOFF PASS, planned clock tree (base of record)
+     - +0.163
+     - 0.000
+     - +0.046 fast
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9540
+   * - r10
+     - 11a6b8d and ``r10_route_eco.patch``
+     - post-route repair with the clock balanced on the extraction; not signed off
+     - +0.178 (flow)
+     - 0.000
+     - +0.027 fast (flow)
+     - 0
+     - 0 (router)
+     - 
