@@ -33,12 +33,17 @@ own-%: private LOGS = $(OWN)/logs
 $(VIEWS)/%: private LOGS = $(VIEWS)/logs
 $(VIEWS)/%: private REPORTS = $(VIEWS)/readback
 
-# The command and every own check run, each to its end, before the verdict.
+# The command and every own check run on both revisions, each to its end,
+# before the verdict.
 signoff: $(FINAL_GDS)
 	@mkdir -p $(OWN)/logs
 	@status=0; \
 	  signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 12 || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff || status=1; \
+	  $(MAKE) --no-print-directory own-checks REVISION=eco OWN=$(ECO_BUILD)/own HOLD_LIMIT_PCT=8 \
+	    FINAL_ODB=$(ECO_BUILD)/6_final.odb FINAL_GDS=$(ECO_BUILD)/6_final.gds FINAL_DEF=$(ECO_BUILD)/6_final.def \
+	    PARASITICS='$(ECO_SIGNOFF_OUT)/parasitics/%.spef' || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: the command or an own check failed"; fi; \
 	  exit $$status
 
