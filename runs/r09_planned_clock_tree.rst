@@ -167,3 +167,116 @@ arbiter's port registers hang on the early taps, and rings 0 and 1 see their sli
 insertion delay stays near 3.6 ns: the trunk takes about 2.1 ns at slow to reach a tap (eight ``sg13g2_buf_16`` over
 about 6 mm of wire, and the clock port's own drive), so the aim of 2.5 ns is out of reach for a tree rooted at the west
 edge. The next run balances the branches and the memory clocks on the extraction itself, after routing.
+
+Worst paths
+-----------
+
+Sign-off's own reports (``python3 scripts/signoff_paths.py build/signoff/r09``) give these worst paths. The setup paths
+are bound by port budgets, not by the logic: in ``func`` the worst are scan ports at the ends of a chain in ring 0's port
+slice, and in ``shift`` the sample input. The hold paths all end at a memory's data input, whose hold time the early
+memory clock turns into margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Slack (ns)
+     - Startpoint
+     - Endpoint
+     - Limited by
+   * - ``func``, slow, setup
+     - 0.1633
+     - ``g_ring[0].u_ring_port.rdata[15]$_DFF_P_``
+     - ``scan_out[7]``
+     - a port budget
+   * - ``func``, slow, hold
+     - 0.1057
+     - ``u_sym_stage.pending_data[47]$_DFFE_PP_``
+     - ``u_symbols.u_macro``
+     - the memory's input hold (0.87 ns at slow) against its early clock
+   * - ``func``, typ, setup
+     - 0.6775
+     - ``scan_in[7]``
+     - ``g_ring[0].u_ring_port.rdata[14]$_DFF_P_``
+     - a scan port's 10 ns budget at ring 0's port slice (first or last register of a chain), timed in ``func`` as well
+   * - ``func``, typ, hold
+     - 0.0854
+     - ``u_sym_stage.pending_data[47]$_DFFE_PP_``
+     - ``u_symbols.u_macro``
+     - the memory's input hold (0.87 ns at slow) against its early clock
+   * - ``func``, fast, setup
+     - 0.9189
+     - ``scan_in[7]``
+     - ``g_ring[0].u_ring_port.rdata[14]$_DFF_P_``
+     - a scan port's 10 ns budget at ring 0's port slice (first or last register of a chain), timed in ``func`` as well
+   * - ``func``, fast, hold
+     - 0.0464
+     - ``u_parser.main_data[43]$_DFFE_PN0P_``
+     - ``u_context.u_macro``
+     - the memory's input hold (0.87 ns at slow) against its early clock
+   * - ``shift``, slow, setup
+     - 15.3495
+     - ``fe_valid``
+     - ``u_ingress.fe_sample_data[31]$_DFFE_PP_``
+     - the sample input's 20 ns budget at the 40 ns shift period; nothing in shift is close
+   * - ``shift``, slow, hold
+     - 0.1056
+     - ``u_sym_stage.pending_data[47]$_DFFE_PP_``
+     - ``u_symbols.u_macro``
+     - as in ``func``, a memory's input hold against its early clock
+   * - ``shift``, typ, setup
+     - 17.0385
+     - ``fe_valid``
+     - ``u_ingress.fe_sample_data[21]$_DFFE_PP_``
+     - the sample input's 20 ns budget at the 40 ns shift period; nothing in shift is close
+   * - ``shift``, typ, hold
+     - 0.0854
+     - ``u_sym_stage.pending_data[47]$_DFFE_PP_``
+     - ``u_symbols.u_macro``
+     - as in ``func``, a memory's input hold against its early clock
+   * - ``shift``, fast, setup
+     - 18.0192
+     - ``fe_valid``
+     - ``u_ingress.fe_sample_data[21]$_DFFE_PP_``
+     - the sample input's 20 ns budget at the 40 ns shift period; nothing in shift is close
+   * - ``shift``, fast, hold
+     - 0.0464
+     - ``u_parser.main_data[43]$_DFFE_PN0P_``
+     - ``u_context.u_macro``
+     - as in ``func``, a memory's input hold against its early clock
+
+The ``func`` slow setup path, in the tool's lines with the clock tree shortened:
+
+.. code-block:: text
+
+       Startpoint: g_ring[0].u_ring_port.rdata[15]$_DFF_P_
+                   (rising edge-triggered flip-flop clocked by clk_core)
+       Endpoint: scan_out[7] (output port clocked by clk_core)
+       Path Group: clk_core
+       Path Type: max
+       Fanout       Cap      Slew     Delay      Time   Description
+       -------------------------------------------------------------------------------------
+                                     0.0000    0.0000   clock clk_core (rise edge)
+                                     0.0000    0.0000   clock source latency
+          ... 20 clock tree lines
+            1   11.4672    0.0898    0.1905    3.0975 ^ g_ring[0].u_ring_port.u_capture_gate.u_cell/GCLK (sg13g2_slgcp_1)
+          ... 4 clock tree lines
+                           0.0334    0.0021    3.7068 ^ g_ring[0].u_ring_port.rdata[15]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
+            2  155.7477    0.5091    0.7150    4.4218 ^ g_ring[0].u_ring_port.rdata[15]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
+            1   48.1684    0.1145    0.3905    4.8123 ^ scan_out_7__tap/X (sg13g2_buf_4)
+            1   21.2883    0.0604    0.2046    5.0170 ^ scan_out_7__buffer/X (sg13g2_buf_4)
+                           0.0604    0.0010    5.0180 ^ scan_out[7] (out)
+                                               5.0180   data arrival time
+                                    11.7640   11.7640   clock clk_core (rise edge)
+                                     0.0000   11.7640   clock source latency
+          ... 25 clock tree lines
+                           0.0329    0.0003   15.5312 ^ u_arbiter.start_long_code[29]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+                                    -0.3500   15.1812   clock uncertainty
+                                     0.0000   15.1812   clock reconvergence pessimism
+                                   -10.0000    5.1812   output external delay
+                                               5.1812   data required time
+       -------------------------------------------------------------------------------------
+                                               5.1812   data required time
+                                              -5.0180   data arrival time
+       -------------------------------------------------------------------------------------
+                                               0.1633   slack (MET)

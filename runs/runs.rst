@@ -104,3 +104,12 @@ Krabi-RLIC runs
      - 0
      - 0 (router)
      - 
+   * - eco_r09
+     - 0e04aa4 (ECO script) on r09
+     - second stepping ECO, routed GDS, SIGNOFF PASS
+     - +0.157
+     - 0.000
+     - +0.048 fast
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9559
