@@ -280,3 +280,15 @@ The ``func`` slow setup path, in the tool's lines with the clock tree shortened:
                                               -5.0180   data arrival time
        -------------------------------------------------------------------------------------
                                                0.1633   slack (MET)
+
+Second stepping's size and extra DRC rules
+------------------------------------------
+
+``make stepping-size`` on r09 with sign-off's parasitics, one corner a session: no endpoint has less than 0.02 ns of
+hold slack at any corner in either mode, so none fails at the second stepping's 60 ps. Twenty-four nets exceed 0.7 ns
+at slow in both modes (worst ``place18073/A`` at 0.825 ns), none at typical or fast. Setup slack on those nets' paths
+was not reported.
+
+The kit's extra DRC rules were started on r09's GDS (``signoff/krabi_rlic_drc_extra.toml``, ``--only drc``, own output
+folder). The main rule sets passed with no marker; the extra deck runs flat on one thread and had not ended when this
+record was written, so its result is not known. A run on r08's GDS stopped before its extra deck ended.
