@@ -98,7 +98,7 @@ $(BUILD)/5_4_route.key: flow/detail_route.tcl flow/setup.tcl $(BUILD)/5_3_grt.od
 $(BUILD)/5_4_route.odb: $(BUILD)/5_4_route.key
 	$(call run,5_4_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/5_5_eco.key: flow/route_eco.tcl flow/parasitics.tcl flow/repair.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/5_4_route.odb FORCE
+$(BUILD)/5_5_eco.key: flow/route_eco.tcl flow/clocks.tcl flow/parasitics.tcl flow/repair.tcl flow/setup.tcl $(FUNC_SDC) $(BUILD)/5_4_route.odb FORCE
 	$(key)
 $(BUILD)/5_5_eco.odb: $(BUILD)/5_5_eco.key
 	$(call run,5_5_eco,$(OPENROAD) flow/route_eco.tcl)
