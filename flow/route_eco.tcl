@@ -654,6 +654,11 @@ for {set round 1} {$round <= 6} {incr round} {
   if {!$found || $round > 5} break
 
   set before [net_pins]
+  set slow [slow_loads 0.95]
+  # The clock edits come after the incremental routing has started, so that
+  # their new nets get routes (run r11 made them before, and left 70 new
+  # clock nets without a wire).
+  global_route -start_incremental
   if {$round == 1} {
     repair_clock_slew_on_extraction $round
   }
@@ -662,8 +667,6 @@ for {set round 1} {$round <= 6} {incr round} {
   } elseif {[llength $clock_misses]} {
     trim_clock_on_extraction $round
   }
-  set slow [slow_loads 0.95]
-  global_route -start_incremental
   buffer_memory_outputs $round
   # A 30% margin (0.7 ns, the second stepping's target): with 15%, each route
   # left new pins over the limit. Each slow net that the repair did not change
@@ -695,3 +698,20 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   write_db $::env(BUILD_DIR)/5_5_eco.odb
 }
+
+# Every net with two pins or more has a wire in the stage's result.
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets have no wire: [lrange $unrouted 0 19]"
+}
+puts "every net with two pins or more has a wire"
