@@ -377,6 +377,18 @@ beside the pin, fed from a net of its tap ahead of the leaves and moved up or do
 of it, until it leads its port slice by 0.5 to 0.8 ns at the slow corner (0.65 ns aimed). The context and symbol
 memories lead the 64 registers nearest their clock pins.
 
+The estimate at the tree's stage is not the layout: once extracted, run r09's taps 2 to 4 came about 0.35 ns ahead of
+taps 0 and 1. The post-route repair therefore measures the tree again on each round's extraction, at the slow corner
+and without the derates. In its first round, every pin of the tree over 0.17 ns of slew gets a stronger driver or a
+``sg13g2_buf_16`` halfway to it. In its first two rounds, each branch is moved toward the mean register arrival by adding
+or removing ``sg13g2_buf_4`` ahead of its head (about 0.13 ns each), and each ring memory's clock toward a lead of 0.65 ns
+over its slice. A branch moves all of its registers, and two groups need less: the arbiter's port registers on the
+ungated leaves of taps 3 and 4, and each port slice's one ungated register beside its 64 gated ones. In later rounds,
+while a figure is outside its aim (port registers within 0.2 ns of their mean, leads of 0.56 to 0.74 ns), each early
+register gets buffers of its own in front of its clock pin (``sg13g2_buf_1``, or ``sg13g2_buf_2`` where more than two
+early registers share a net, about 0.1 ns each), shared with the early registers on its net. A memory's clock moves by
+whole buffers, to the move that leaves no slice register late of the aim, since a trim can only delay.
+
 Every clock pin, the memories' ``A_CLK`` and the clock gates' outputs included, sees at most 150 ps of slew at the
 typical corner (about 0.23 ns at slow); a pass after the tree is built gives every net of the tree with a pin over
 0.14 ns at slow on the estimate a stronger driver or a buffer near the slow pins. Port registers on the west and north

@@ -104,6 +104,15 @@ Krabi-RLIC runs
      - 0
      - 0 (router)
      - 
+   * - r11
+     - 95f2b21
+     - post-route repair with register trims; sign-off failed, 70 new clock nets without a wire
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
    * - eco_r09
      - 0e04aa4 (ECO script) on r09
      - second stepping ECO, routed GDS, SIGNOFF PASS
