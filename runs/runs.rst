@@ -88,7 +88,7 @@ Krabi-RLIC runs
      - 0.9498
    * - r09
      - 11a6b8d
-     - routed GDS, SIGNOFF PASS, planned clock tree (base of record)
+     - routed GDS, SIGNOFF PASS, planned clock tree (base of record until r12)
      - +0.163
      - 0.000
      - +0.046 fast
@@ -113,6 +113,15 @@ Krabi-RLIC runs
      - 0
      - 
      - 
+   * - r12
+     - 27d88ae
+     - routed GDS, SIGNOFF PASS, every own check passing (base of record)
+     - +0.128
+     - 0.000
+     - +0.062 fast
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9558
    * - eco_r09
      - 0e04aa4 (ECO script) on r09
      - second stepping ECO, routed GDS, SIGNOFF PASS

@@ -1,0 +1,227 @@
+r12 Clock balance and register trims on the extraction (base of record)
+======================================================================
+
+Run r12 is r11's post-route repair with the clock edits made after incremental routing has started, so that their
+nets are routed (commit 27d88ae). It is the fourth attempt at the plan's clock tree (r08: stock tree; r09: planned
+tree, balanced on the estimate; r10: balanced on the extraction, branches only; r11 and r12: plus a slew pass and
+trims of single registers). Its stages up to detailed routing are r09's (``build/r12`` holds copies of them with
+their keys; the post-route stage and all after it ran from the committed scripts, ``make BUILD=build/r12 gds``, eight
+threads). The post-route stage took 4,093 s.
+
+Post-route repair
+-----------------
+
+The stage's log, on the flow's extraction at the start of each round (slow corner, without derates):
+
+.. code-block:: text
+
+   clock window misses before round 1: 6 port registers -0.382 to +0.165 ns; ... lead 0.442 to 0.676 ns ...
+   clock slew clock_pair_3_1: 0.188 ns at slow, 2 pins behind clock_slew_route1_0_buffer
+   clock balance round 1: mean register arrival 3.621 ns at slow, 16 buffers added or removed over 23 branches
+   clock balance round 2: mean register arrival 3.721 ns at slow, 10 buffers added or removed over 23 branches
+   clock window misses before round 3: 7 port registers -0.306 to +0.108 ns; ... lead 0.478 to 0.678 ns ...
+   clock trims round 3: 50 buffers added over 47 nets, 0 taken out, 2 memory clocks moved
+   clock window misses before round 4: 0
+   misses before round 5: 0
+   clock window misses before round 5: 2 port registers -0.206 to +0.103 ns; g_ring\[3\].u_ring.u_macro lead 0.559 to 0.709 ns
+   every net with two pins or more has a wire
+
+Round 4 repaired one hold miss and routed again; the two figures still outside the aims at round 5 lie inside the
+plan's windows (0.3 ns, 0.5 to 0.8 ns), and the stage makes no clock edit after round 4. The final tree holds 26
+balance buffers, 10 memory clock buffers, 1 slew buffer and 50 trim buffers (8 ``sg13g2_buf_1``, 42 ``sg13g2_buf_2``).
+The flow's last figures: setup +0.091 ns at slow, hold +0.006 ns at fast. Setup fell from +0.166 ns after round 2 to
++0.073 ns after the trims, since a delayed capture clock helps a path into a trimmed register and a delayed launch
+clock costs a path out of it; the repair in rounds 3 and 4 held it positive.
+
+A clean rebuild of commit 27d88ae in a fresh clone (``make THREADS=8 gds``) gave stages up to detailed routing equal
+byte for byte to r09's, and extractions of post-route rounds 1 to 3 equal to r12's except for the SPEF date line.
+
+Sign-off
+--------
+
+``signoff run signoff/krabi_rlic.toml -D flow_build=build/r12 --out build/signoff/r12 -j 6 --record`` printed
+``SIGNOFF PASS krabi_rlic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - r09
+     - r12
+   * - Setup, worst (``func``, slow)
+     - +0.163 ns
+     - +0.128 ns
+   * - Hold, worst (fast)
+     - +0.046 ns
+     - +0.062 ns
+   * - Clock latency / skew (sign-off)
+     - 3.59 / 0.71 ns
+     - 3.75 / 0.50 ns
+   * - Port register skew (sign-off, slow)
+     - 0.350 ns
+     - 0.204 ns
+   * - Clock-pin slew at typical, registers
+     - 61.6 ps
+     - 74.1 ps
+   * - Standard cells, placed instances
+     - 0.9540 mm2, 61,690
+     - 0.9558 mm2, 61,866
+   * - Power on the workload (clock tree)
+     - 37.14 mW (18.63 mW)
+     - 37.31 mW (18.80 mW)
+   * - IR drop, VDD / VSS, fed at both strap ends
+     - 0.603%
+     - 0.606% / 0.598%
+   * - Wire length
+     - 4.82 m
+     - 4.82 m
+
+The drop's worst points are clock buffers at the middle of the band (VDD 7.27 mV at
+``clkbuf_2_1_0_clock_gate_net_1``, 3273 um, 1233 um; VSS 7.17 mV at ``clkbuf_leaf_15_clock_gate_net_1``).
+
+Own checks
+----------
+
+``make -j3 own-checks`` with ``OWN=build/own_r12`` and ``FINAL_ODB``, ``FINAL_GDS``, ``FINAL_DEF``, ``SYNTH_NETLIST``,
+``SCAN_CHAINS``, ``VIEWS`` and ``PARASITICS`` naming r12 and its sign-off extraction: every check passed.
+
+.. code-block:: text
+
+   four-state check: PASS on build/r12/1_synth.v
+   scan shift check: PASS on build/views/r12/krabi_rlic.v
+   clock slew func slow: PASS, worst 0.167 ns at clock_tap_6_buffer_1/A (clk_core tree) of 10919 pins
+   clock slew func typ: PASS, worst 0.125 ns at clock_tap_6_buffer_1/A (clk_core tree) of 10919 pins
+   clock slew func fast: PASS, worst 0.106 ns at clkbuf_5_10__f_clock_tap_4_1_regs/A (clk_core tree) of 10919 pins
+   clock slew shift slow/typ/fast: PASS, the same pins and figures
+   clock tree slow: PASS
+   clock tree typ: PASS
+   clock tree fast: PASS
+   utilization check: PASS on build/r12/6_final.odb
+   hold buffer check: PASS on build/r12/6_final.odb
+   power sources: PASS, signoff/krabi_rlic.power.toml against build/r12/6_final.def
+
+.. list-table:: ``make own-clock-tree-slow`` on sign-off's parasitics, slow corner, without derates
+   :header-rows: 1
+
+   * - Figure
+     - r09
+     - r12
+   * - ``clk_core`` registers, min / mean / max
+     - 3.258 / 3.619 / 3.978 ns
+     - 3.483 / 3.780 / 3.991 ns
+   * - Register skew (aim 0.6 ns)
+     - 0.719 ns
+     - 0.508 ns
+   * - Insertion delay, latest register (aim 2.5 ns)
+     - 3.978 ns
+     - 3.991 ns (missed)
+   * - Port registers about their mean (limit 0.3 ns)
+     - -0.382 / +0.162 ns (fail)
+     - -0.206 / +0.103 ns
+   * - Ring memory leads (0.5 to 0.8 ns)
+     - 0.452 to 0.908 ns (rings 0, 1 and 2 out)
+     - 0.559 to 0.709 ns (all in)
+   * - Worst pin of the tree at typical (150 ps)
+     - 0.151 ns (``clock_tap_6_buffer_1/A``)
+     - 0.125 ns (same pin)
+
+.. list-table:: Registers by nearest tap, slow, sign-off's parasitics (ns)
+   :header-rows: 1
+
+   * - Tap
+     - r09 min / mean / max
+     - r12 min / mean / max
+   * - ring 0
+     - 3.460 / 3.814 / 3.935
+     - 3.745 / 3.882 / 3.943
+   * - ring 1
+     - 3.418 / 3.904 / 3.978
+     - 3.649 / 3.943 / 3.991
+   * - ring 2
+     - 3.335 / 3.521 / 3.701
+     - 3.483 / 3.698 / 3.860
+   * - ring 3
+     - 3.258 / 3.518 / 3.687
+     - 3.519 / 3.746 / 3.868
+   * - ring 4
+     - 3.291 / 3.472 / 3.575
+     - 3.547 / 3.708 / 3.831
+   * - ring 5
+     - 3.391 / 3.536 / 3.549
+     - 3.662 / 3.707 / 3.720
+   * - ring 6
+     - 3.597 / 3.628 / 3.636
+     - 3.681 / 3.714 / 3.724
+   * - ring 7
+     - 3.458 / 3.607 / 3.613
+     - 3.685 / 3.694 / 3.699
+   * - north-west
+     - 3.445 / 3.503 / 3.977
+     - 3.652 / 3.760 / 3.990
+
+The plan's port register window, memory leads and tree slew are met, and register skew meets its aim. The insertion
+delay does not: the balance adds delay to the early branches and never takes it from the late ones, so the mean
+arrival rose by 0.16 ns over r09, on a trunk that already takes about 2.1 ns at slow to reach a tap (plan, Clock
+tree). Meeting 2.5 ns would need the clock to enter nearer the middle of the band, which the locked pin order does not
+allow; the aim stays missed.
+
+Second stepping's size
+----------------------
+
+``make stepping-size`` on r12 with sign-off's parasitics, one corner a session: no endpoint has less than 0.02 ns of
+hold slack at any corner in either mode; 12 nets exceed 0.7 ns at slow in each mode (r09: 24), none at typical or
+fast.
+
+Worst paths
+-----------
+
+``python3 scripts/signoff_paths.py build/signoff/r12`` on sign-off's own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Slack (ns)
+     - Startpoint
+     - Endpoint
+     - Limited by
+   * - ``func``, slow, setup
+     - 0.1275
+     - ``g_ring[0].u_ring_port.rdata[3]$_DFF_P_``
+     - ``scan_out[1]``
+     - the port budget of the scan output, launched by a late slice register (4.00 ns)
+   * - ``func``, slow, hold
+     - 0.1032
+     - ``u_sym_stage.pending_data[47]$_DFFE_PP_``
+     - ``u_symbols.u_macro``
+     - the memory's input hold against its early clock
+   * - ``func``, typ, setup
+     - 0.6218
+     - ``scan_in[3]``
+     - ``g_ring[0].u_ring_port.rdata[6]$_DFF_P_``
+     - the scan input's port budget
+   * - ``func``, typ, hold
+     - 0.0840
+     - ``u_sym_stage.pending_data[47]$_DFFE_PP_``
+     - ``u_symbols.u_macro``
+     - the memory's input hold
+   * - ``func``, fast, setup
+     - 0.8715
+     - ``scan_in[6]``
+     - ``g_ring[0].u_ring_port.rdata[12]$_DFF_P_``
+     - the scan input's port budget
+   * - ``func``, fast, hold
+     - 0.0619
+     - ``scan_in[7]``
+     - ``g_ring[0].u_ring_port.rdata[14]$_DFF_P_``
+     - the scan input's hold budget against the first register of its chain
+   * - ``shift``, slow / typ / fast, setup
+     - 15.2354 / 16.9695 / 17.9771
+     - ``fe_valid``
+     - ``u_ingress.fe_sample_data[21]$_DFFE_PP_``
+     - the sample input's port budget on the 50.862 ns ``clk_fe``
+   * - ``shift``, slow / typ / fast, hold
+     - 0.1032 / 0.0839 / 0.0619
+     - as in ``func``
+     - as in ``func``
+     - as in ``func``
