@@ -113,9 +113,12 @@ named by their plusargs. Findings C1 to C7 come from a reading of the routed bas
        four ring memories outside the 0.5 to 0.8 ns clock lead, and no trunk or taps as the plan describes
      - serious
      - The tree is the plan's trunk with a tap above each ring memory and one at the north-west memories, with leaves
-       per tap and per clock gate and branches balanced by mean arrival. Skew fell to 0.72 ns. The leads of rings 0
-       to 2 and the port register window still miss after three attempts, and stay listed as pending
-     - runs r08, r09 and r10, ``make own-clock-tree``
+       per tap and per clock gate and branches balanced by mean arrival (r09: skew 0.72 ns). After routing, the
+       branches and memory clocks are balanced again on the extraction, and early port and slice registers get
+       buffers of their own. Run r12 meets the port register window (-0.206 / +0.103 ns), every memory lead
+       (0.559 to 0.709 ns), the tree's slew (0.125 ns at typical) and the skew aim (0.508 ns); insertion stays at
+       3.99 ns against the 2.5 ns aim, which the west clock pin and the 6 mm trunk rule out
+     - runs r08 to r12, ``make own-clock-tree``, ``own-clock-slew``
    * - C2
      - The arbiter sits 1.25 mm west of the ring row's centre, so the farthest memory is 4.0 mm from it, not the plan's
        3.3 mm
@@ -132,8 +135,9 @@ named by their plusargs. Findings C1 to C7 come from a reading of the routed bas
    * - C4
      - The kit's extra DRC rules had never been run
      - minor
-     - Run once on the base of record with their own output folder
-     - run r09 record
+     - Run once with their own output folder on r09's GDS, whose floorplan, grid, macros and fill r12 keeps: no
+       marker in any rule set (3.2 hours). The run on r12's GDS had not ended when r12 was recorded
+     - runs r09 and r12 records
    * - C5
      - The timing exceptions had no table of the endpoints that each reaches
      - minor

@@ -5,8 +5,8 @@ Krabi-RLIC is delivered as a hard block, ``krabi_rlic``, for the three sector in
 narrow and lies between the demodulator array to the north and the uplink front end to the south, with the controller
 links, clocks, resets and scan ports on its west edge. This document gives what the chip needs to place, power, clock,
 time and test the block. The ports' behaviour is specified in the Krabi-RLIC interface, and the derivation of the sizes
-and budgets in the Krabi-RLIC plan. Figures name the run that made them. The base revision's run of record is r09, which has the same floorplan, pins and
-grid as r08.
+and budgets in the Krabi-RLIC plan. Figures name the run that made them. The base revision's run of record is r12, which has the same floorplan, pins and
+grid as r08 and r09.
 
 Outline and pins
 ----------------
@@ -112,7 +112,7 @@ grid down to the strap ends, so the two levels share the limit. With the feed ab
      - 7.11 mV (0.592%)
      - 0.6%
 
-In the base revision's run of record, r09, at 37.14 mW on the same workload, the worse rail drops 7.24 mV (0.603%).
+In the base revision's run of record, r12, at 37.31 mW on the same workload, the worse rail drops 7.27 mV (0.606%, VDD).
 The chip's grid keeps 2.4% on each rail (28.8 mV) down to every strap end. With one edge unfed, the block's own drop
 rises to 1.09% with the west ends alone and to 2.25% with the east ends alone (r08), so the west edge in particular
 must be fed.
@@ -126,7 +126,7 @@ pins load the chip's tree with 47.4 fF on ``clk_core`` and 44.4 fF on ``clk_fe``
 
 The chip's tree must allow for the block's insertion delay. The table gives the arrival of the rising edge at the block's
 clock pins, measured from its clock port on sign-off's extraction, in functional mode, without the on-chip variation
-derates and with the SDC's driving cell at the port (r09, ``make views-clock``).
+derates and with the SDC's driving cell at the port (r12, ``make views-clock``).
 
 .. list-table::
    :header-rows: 1
@@ -141,21 +141,21 @@ derates and with the SDC's driving cell at the port (r09, ``make views-clock``).
    * - ``clk_core``
      - registers
      - 5,820
-     - 3.258 / 3.619 / 3.978
-     - 2.126 / 2.344 / 2.574
-     - 1.484 / 1.632 / 1.799
+     - 3.483 / 3.780 / 3.991
+     - 2.244 / 2.443 / 2.583
+     - 1.556 / 1.699 / 1.804
    * - ``clk_core``
      - memories
      - 10
-     - 2.775 / 2.946 / 3.218
-     - 1.792 / 1.908 / 2.076
-     - 1.247 / 1.332 / 1.447
+     - 3.008 / 3.095 / 3.226
+     - 1.944 / 1.998 / 2.078
+     - 1.353 / 1.391 / 1.447
    * - ``clk_fe``
      - registers
      - 334
-     - 1.632 / 1.712 / 1.804
-     - 1.067 / 1.122 / 1.186
-     - 0.746 / 0.790 / 0.838
+     - 1.632 / 1.711 / 1.802
+     - 1.067 / 1.123 / 1.185
+     - 0.747 / 0.791 / 0.837
 
 The figures of a new run are printed by ``make views-clock`` with the same variables as ``make views`` (see Views). It runs
 ``scripts/clock_insertion.tcl`` once for each corner on the final database, the SDC view and sign-off's SPEF, and writes
@@ -164,8 +164,8 @@ The figures of a new run are printed by ``make views-clock`` with the same varia
 Port budgets
 ------------
 
-The port delays of the SDC count from the mean clock arrival at the block's registers, not from the clock pin (3.619 ns
-for ``clk_core`` and 1.712 ns for ``clk_fe`` at the slow corner in r09). A chip register that talks to the block should
+The port delays of the SDC count from the mean clock arrival at the block's registers, not from the clock pin (3.780 ns
+for ``clk_core`` and 1.711 ns for ``clk_fe`` at the slow corner in r12). A chip register that talks to the block should
 therefore be clocked near that mean, and its path outside the block must fit the delay in the table. Every input may
 also change at the mean arrival itself, since the minimum delays are 0. The budgets inside the block are those of the
 Krabi-RLIC plan, Timing budgets, and include 0.35 ns of setup uncertainty.

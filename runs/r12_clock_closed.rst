@@ -225,3 +225,21 @@ Worst paths
      - as in ``func``
      - as in ``func``
      - as in ``func``
+
+The kit's extra DRC rules
+-------------------------
+
+``signoff run signoff/krabi_rlic_drc_extra.toml -D flow_build=build/r09 --only drc --out build/signoff/drc_extra_r09``
+ran the main and the extra rule sets on r09's GDS and passed in 11,633 s (3.2 hours; the extra deck in six parts, the
+longest 7,083 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11633 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Every report holds no marker (front end 41 rules, back end 540, wells 9, extra 272 over six parts). r12 differs from
+r09 only in the post-route stage (clock buffers, repair cells and routing), with the same floorplan, grid, macros and
+fill; the same run on r12's GDS was started after r12 was signed off and had not ended when this record was written.
+The density rules were not run, since the configuration leaves them out.
