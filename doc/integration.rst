@@ -157,6 +157,10 @@ derates and with the SDC's driving cell at the port (r12, ``make views-clock``).
      - 1.067 / 1.123 / 1.185
      - 0.747 / 0.791 / 0.837
 
+The ECO revision keeps the tree, and its extraction gives ``clk_core`` registers 3.467 / 3.770 / 3.984 ns at slow
+and 1.547 / 1.693 / 1.799 ns at fast, memories 3.005 / 3.086 / 3.217 ns at slow, and ``clk_fe`` 1.634 / 1.714 /
+1.805 ns at slow (eco_r12, ``make views-clock REVISION=eco``).
+
 The figures of a new run are printed by ``make views-clock`` with the same variables as ``make views`` (see Views). It runs
 ``scripts/clock_insertion.tcl`` once for each corner on the final database, the SDC view and sign-off's SPEF, and writes
 ``readback/clock_insertion_CORNER.txt`` in the views folder.
@@ -388,10 +392,12 @@ Sign-off's figures are the block's, and the readback's only show that the views 
 What was not run
 ----------------
 
-* The ECO revision's views were not built, because the ECO database did not exist when this was written. The ECO path of
-  ``make views`` was run once with the ECO's SDCs on the r08 layout and parasitics in place of the ECO's, and every
-  readback passed. Those files were not kept.
+* The ECO revision's views were built on eco_r12 and every readback passed. The readback's own OpenSTA session on the
+  ECO's netlist, SPEF and SDC views reads a hold slack of -0.015 ns at fast from ``scan_in[7]`` to the first register
+  of its chain, where sign-off reads +0.037 ns on the same layout (base r12: +0.013 against +0.062 ns). The cause of
+  the 50 ps between the two sessions at the scan inputs was not found; a chip flow that reads the views should give
+  ``scan_in[7]`` at least 15 ps of hold delay of its own at the fast corner until it is.
 * No chip-level flow has read the views. The readback is the block's own.
-* The supply feed points and the block's drop with them are left open above.
 * The Liberty views carry no power data and have no capture-mode view. The signed-off modes are ``func`` and ``shift``.
-* The LEF view carries no antenna figures, and the kit's extra DRC rules were not run on the block.
+* The LEF view carries no antenna figures. The kit's extra DRC rules passed on r09's GDS (same floorplan, grid and
+  macros as r12); their run on r12's GDS had not ended when this was written, and none was run on the ECO's GDS.

@@ -33,8 +33,9 @@ The flow's last figures: setup +0.091 ns at slow, hold +0.006 ns at fast. Setup 
 +0.073 ns after the trims, since a delayed capture clock helps a path into a trimmed register and a delayed launch
 clock costs a path out of it; the repair in rounds 3 and 4 held it positive.
 
-A clean rebuild of commit 27d88ae in a fresh clone (``make THREADS=8 gds``) gave stages up to detailed routing equal
-byte for byte to r09's, and extractions of post-route rounds 1 to 3 equal to r12's except for the SPEF date line.
+A clean rebuild of commit 27d88ae in a fresh clone (``make THREADS=8 gds``, default build folder) gave every database
+equal byte for byte to r12's (stages up to detailed routing, which are r09's, then ``5_5_eco.odb``, ``6_final.odb`` and
+``6_final.def``), and a GDS whose records are equal except for the 221 library and structure date records.
 
 Sign-off
 --------
