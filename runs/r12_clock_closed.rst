@@ -8,6 +8,10 @@ trims of single registers). Its stages up to detailed routing are r09's (``build
 their keys; the post-route stage and all after it ran from the committed scripts, ``make BUILD=build/r12 gds``, eight
 threads). The post-route stage took 4,093 s.
 
+.. image:: ../doc/images/routed.png
+
+The routed layout of r12 (``make picture FINAL_GDS=build/r12/6_final.gds``).
+
 Post-route repair
 -----------------
 

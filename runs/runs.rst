@@ -131,3 +131,12 @@ Krabi-RLIC runs
      - 0
      - 0 (router), DRC deck clean
      - 0.9559
+   * - eco_r12
+     - 27d88ae (ECO script of 0e04aa4) on r12
+     - second stepping ECO, routed GDS, SIGNOFF PASS, every own check passing (ECO of record)
+     - +0.121
+     - 0.000
+     - +0.037 fast
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9575
