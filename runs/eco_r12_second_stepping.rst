@@ -79,8 +79,18 @@ hold buffers, supply feed points, touched count and hold-buffer share.
 Release runs
 ------------
 
-With ``signoff/pending`` empty, ``signoff run --release`` was started on both revisions, each with its own output
-folder (``build/signoff/r12_release``, ``build/signoff/eco_r12_release``); their verdicts are in the README.
+With ``signoff/pending`` empty, ``signoff run --release`` ran on both revisions, each with its own output folder:
+
+.. code-block:: text
+
+   signoff run signoff/krabi_rlic.toml -D flow_build=build/r12 --release --out build/signoff/r12_release -j 6
+   SIGNOFF PASS krabi_rlic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/krabi_rlic_eco.toml -D flow_build=build/r12 -D eco_build=build/eco_r12 --release \
+     --out build/signoff/eco_r12_release -j 6
+   SIGNOFF PASS krabi_rlic_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Each includes ``record`` (16 of 16), the comparison of the run's figures with those recorded in ``runs/signoff.csv``.
 
 Views
 -----
