@@ -102,3 +102,12 @@ readbacks passed. The readback's own OpenSTA session on the netlist and SPEF vie
 on the same layout; on the base it reads +0.013 ns against sign-off's +0.062 ns. The readback judges only that the
 views read and time, and passes; the difference of about 50 ps at the scan input is listed as a weakness in the
 integration notes, since a chip flow that reads these views as written would see that path miss by 15 ps.
+
+Reproduction
+------------
+
+In the fresh clone whose clean ``make gds`` rebuilt r12, ``make eco-gds BASE_ODB=build/krabi_rlic/6_final.odb
+BASE_PARASITICS=<r12 sign-off's extraction> ECO_BUILD=build/eco_clean THREADS=8`` rebuilt the ECO (3,162 s). Its
+``6_final.odb`` and ``6_final.def`` equal eco_r12's byte for byte, and its GDS equals eco_r12's except for the date
+records. The clean base took r12's sign-off extraction, since its database is r12's byte for byte; no sign-off run was
+made on the clean builds themselves.
