@@ -10,7 +10,19 @@ file mkdir $eco/parasitics $eco/reports
 # FUNC_SDC names the ECO's functional constraints, which the flow reads with
 # scan_en and test_mode free, so that shift paths are timed and repaired for
 # hold in the same session as the functional ones.
+# The constraints set the port delays from the register that sits nearest the
+# mean clock arrival, and that register is chosen when they are read. Sign-off
+# reads its extraction first, so the ECO reads sign-off's extraction of the
+# base ahead of them too. Read on unloaded wires, the choice put the scan
+# inputs' hold 18 to 23 ps better here than in a session of one corner (eco_r12:
+# +0.008 ns here at scan_in[7], -0.015 ns in the views readback).
 set ::clock_tree_built 1
+proc read_base_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [string map [list % [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]] $::env(BASE_PARASITICS)]
+  }
+}
+read_base_parasitics
 read_flow_constraints
 
 set_global_routing_layer_adjustment Metal2 0.65
@@ -215,9 +227,7 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "== eco round $round"
   estimate_parasitics -placement
   if {$round == 1} {
-    foreach corner {slow fast} {
-      read_spef -corner $corner [string map [list % [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]] $::env(BASE_PARASITICS)]
-    }
+    read_base_parasitics
   } else {
     read_extracted_parasitics $eco/parasitics/eco_round$round.spef
   }
