@@ -108,9 +108,8 @@ proc legalize_changed {base_masters} {
 # Hold misses, each with the delay cell that it can take where setup has
 # room for it at the slow corner: {fixes skipped}. Tiers is a list of {room
 # cell}, largest room first. Misses are pins with hold slack below slack_max.
-# A scan input's path to the first register of its chain misses hold in this
-# session by up to 15 ps while sign-off, one corner a session, finds over
-# 0.1 ns, and setup has no room there, so it is skipped and listed.
+# A miss without room for the smallest tier's cell, or at a port, is skipped
+# and listed.
 proc hold_candidates {tiers slack_max} {
   # The pins are kept as objects, since their names hold brackets, and
   # collected before the setup search, which frees the hold paths.
@@ -221,7 +220,11 @@ proc remove_wires {} {
 # at the end of each round, before that extraction. A round follows while a
 # miss remains, at most three.
 set hold_target 0.015
-set hold_tiers {0.4 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_1}
+# A buf_1 before a register costs 0.105 to 0.121 ns at slow (eco_r12, scan_in[7]
+# to the first register of its chain), so 0.15 ns of setup room keeps about
+# 0.03 ns after it. The scan inputs' first registers have about 0.19 ns of
+# room at slow in the function, where the scan ports keep their 10 ns budget.
+set hold_tiers {0.4 sg13g2_dlygate4sd1_1 0.15 sg13g2_buf_1}
 file delete $eco/6_final.odb $eco/6_final.def
 for {set round 1} {$round <= 4} {incr round} {
   puts "== eco round $round"

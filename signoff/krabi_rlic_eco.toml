@@ -102,3 +102,22 @@ scheme = "qualified"
 from = ["u_ingress.fifo_storage"]
 to = ["u_ingress.sample_data", "u_ingress.sample_lost_seen", "u_ingress.sample_slot", "u_ingress.sample_subframe"]
 reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"
+
+# Standard cells: the kit's Liberty (revision 0.1.4), which the flow, the own
+# checks and the hand-off views read, in place of the older copy (0.1.3) that
+# sign-off takes by default. On r12 the older copy read setup 38 ps and hold
+# 50 ps better than the kit's.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
