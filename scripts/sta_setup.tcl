@@ -19,8 +19,11 @@ proc quiet_step {what command} {
   }
 }
 
-# One corner in a session of its own: Liberty, the design, its constraints
-# with the tree built, then its parasitics. The design is a database, or a
+# One corner in a session of its own: Liberty, the design, its parasitics,
+# then its constraints with the tree built. The constraints set the port
+# delays from the register nearest the mean clock arrival, chosen when they
+# are read (the sign-off command's SDC helper), so they are read on the
+# loaded wires, as sign-off reads them. The design is a database, or a
 # netlist for the self-tests. Parasitics are a SPEF path in which % stands for
 # the corner's name, or "placement" for an estimate on a placed database.
 # Returns what was read, for the report.
@@ -50,12 +53,10 @@ proc read_corner {corner design sdc parasitics} {
     quiet_step "netlist $design" "link_design krabi_rlic"
   }
 
-  set ::clock_tree_built 1
-  quiet_step "constraints $sdc" "read_sdc $sdc"
-
   if {$parasitics eq "placement"} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
+    read_constraints $sdc
     return "estimated from placement, not extracted"
   }
   set parasitics [string map [list % [dict get $views name]] $parasitics]
@@ -76,7 +77,13 @@ proc read_corner {corner design sdc parasitics} {
   sta::set_path_divider $divider
   quiet_step "parasitics $parasitics" "read_spef $parasitics"
   sta::set_path_divider /
+  read_constraints $sdc
   return "read from $parasitics"
+}
+
+proc read_constraints {sdc} {
+  set ::clock_tree_built 1
+  quiet_step "constraints $sdc" "read_sdc $sdc"
 }
 
 # Every pin of a clock's tree, from its source port through buffers,
