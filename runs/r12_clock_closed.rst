@@ -248,3 +248,64 @@ Every report holds no marker (front end 41 rules, back end 540, wells 9, extra 2
 r09 only in the post-route stage (clock buffers, repair cells and routing), with the same floorplan, grid, macros and
 fill; the same run on r12's GDS was started after r12 was signed off and had not ended when this record was written.
 The density rules were not run, since the configuration leaves them out.
+
+Sign-off on the kit's Liberty
+-----------------------------
+
+Up to commit c0060e3, sign-off timed the standard cells with the flow platform's copy of the cell Liberty (its
+default, revision 0.1.3), while the flow, the own checks and the views read the kit's (revision 0.1.4); the memory
+views are the same file in both. Commit 388fe98 names the kit's cell Liberty for each corner in
+``signoff/krabi_rlic.toml`` and ``signoff/krabi_rlic_eco.toml``, so that sign-off times what the flow repaired and what
+the views carry. On the same layout the kit's revision reads the scan inputs' hold about 50 ps worse and the worst
+setup about 38 ps worse; this is also the cause of the views readback's lower hold figures in the records of r12 and
+eco_r12.
+
+A clean ``make signoff THREADS=8`` in a fresh clone of commit 388fe98 rebuilt r12 (the post-route stage took 3,609 s,
+with the same last figures, +0.091 ns setup at slow and +0.006 ns hold at fast) and ran the sign-off command on it:
+
+.. code-block:: text
+
+   signoff run signoff/krabi_rlic.toml --out build/signoff/krabi_rlic -j 12
+   SIGNOFF PASS krabi_rlic: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` has no locked copy to compare in that clone, and passes in the project's own checkout. The rebuild's figures
+equal r12's to the last digit where the layout decides them (61,866 placed cells, 955,766 um2 of cells, 4,818,600 um of
+wire, 394,174 vias, 0 router violations), and its ``record`` check passed 16 of 16. The own checks that ``make
+signoff`` runs passed on it.
+
+.. list-table:: r12 at sign-off, by cell Liberty
+   :header-rows: 1
+
+   * - Figure
+     - 0.1.3 (run r12)
+     - 0.1.4 (clean rebuild)
+   * - Setup, worst (``func``, slow / typ / fast)
+     - +0.128 / +0.622 / +0.872 ns
+     - +0.090 / +0.563 / +0.821 ns
+   * - Hold, worst (slow / typ / fast)
+     - +0.103 / +0.084 / +0.062 ns
+     - +0.072 / +0.055 / +0.012 ns
+   * - Worst setup path (``func``, slow)
+     - ``g_ring[0].u_ring_port.rdata[3]`` to ``scan_out[1]``
+     - ``scan_in[6]`` to ``g_ring[0].u_ring_port.rdata[12]/SCD``
+   * - Worst hold path (fast)
+     - ``scan_in[7]`` to ``g_ring[0].u_ring_port.rdata[14]/SCD``
+     - the same
+   * - Clock latency / skew / port skew (slow)
+     - 3.75 / 0.50 / 0.204 ns
+     - 3.75 / 0.50 / 0.204 ns
+   * - Clock-pin slew at typical, registers
+     - 74.1 ps
+     - 75.7 ps
+   * - Power on the workload (clock tree)
+     - 37.31 mW (18.80 mW)
+     - 37.82 mW (19.08 mW)
+   * - IR drop, VDD
+     - 0.606%
+     - 0.618%
+
+With the own timing sessions reading the parasitics before the constraints (commit ffb9165), ``make stepping-size``
+on the rebuild and its sign-off extraction finds 2 hold endpoints under 0.02 ns at fast in each mode,
+``g_ring[0].u_ring_port.rdata[14]/SCD`` at 0.012 ns and ``rdata[10]/SCD`` at 0.019 ns, with 0.86 ns of setup at fast
+and at least 0.185 ns at slow; 12 nets over 0.7 ns at slow, as before. The earlier order found none under 0.02 ns on
+the same files, which is why the section above reports no such endpoint.

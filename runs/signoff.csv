@@ -5,11 +5,11 @@ krabi_rlic,core_area_um2,9.93894e+06
 krabi_rlic,die_area_um2,1.01154e+07
 krabi_rlic,excepted_endpoints,3898
 krabi_rlic,exceptions,14
-krabi_rlic,hold_slack_ns,0.061868
+krabi_rlic,hold_slack_ns,0.011757
 krabi_rlic,max_delays_ns,51.764
 krabi_rlic,period_ns,11.764
-krabi_rlic,power_mw,37.3085
-krabi_rlic,setup_slack_ns,0.127501
+krabi_rlic,power_mw,37.8162
+krabi_rlic,setup_slack_ns,0.089623
 krabi_rlic,synth_cells,97786
 krabi_rlic,timed_endpoints,30184
 krabi_rlic,wire_length_um,4.8186e+06
