@@ -320,5 +320,6 @@ $(VIEW_READBACK)/gds.txt: scripts/views_check_gds.py $(VIEWS)/$(TOP).gds $(VIEWS
 	  --top $(TOP) --report $@)
 
 # the layout picture of the README and the run records
+PICTURE ?= doc/images/routed.png
 picture: $(FINAL_GDS)
-	$(PYTHON_EXE) scripts/render_layout.py $(FINAL_GDS) doc/images/routed.png
+	$(PYTHON_EXE) scripts/render_layout.py $(FINAL_GDS) $(PICTURE)
