@@ -115,7 +115,7 @@ Krabi-RLIC runs
      - 
    * - r12
      - 27d88ae
-     - routed GDS, SIGNOFF PASS, every own check passing (base of record)
+     - routed GDS, SIGNOFF PASS on the platform's cell Liberty 0.1.3, every own check passing
      - +0.128
      - 0.000
      - +0.062 fast
@@ -133,10 +133,31 @@ Krabi-RLIC runs
      - 0.9559
    * - eco_r12
      - 27d88ae (ECO script of 0e04aa4) on r12
-     - second stepping ECO, routed GDS, SIGNOFF PASS, every own check passing (ECO of record)
+     - second stepping ECO, routed GDS, SIGNOFF PASS on the platform's cell Liberty 0.1.3; misses hold by up to
+       15 ps at three scan inputs on the kit's 0.1.4 (own session), superseded by eco_r12b
      - +0.121
      - 0.000
-     - +0.037 fast
+     - +0.037 fast (-0.015 on 0.1.4)
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9575
+   * - r12 (0.1.4)
+     - 27d88ae (flow), 388fe98 (sign-off configuration)
+     - clean make signoff rebuild of r12, equal in every layout figure; SIGNOFF PASS on the kit's cell Liberty, every
+       own check passing, --release PASS (base of record)
+     - +0.090
+     - 0.000
+     - +0.012 fast
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9558
+   * - eco_r12b
+     - 388fe98 (ECO script) on r12
+     - second stepping ECO, routed GDS, SIGNOFF PASS on the kit's cell Liberty from a clean make signoff, every own
+       check passing (ECO of record)
+     - +0.018
+     - 0.000
+     - +0.021 fast
      - 0
      - 0 (router), DRC deck clean
      - 0.9575
