@@ -56,8 +56,8 @@ named by their plusargs. Findings C1 to C7 come from a reading of the routed bas
        sign-off
      - serious
      - The ECO's SDC sets 0.7 ns and 60 ps of hold uncertainty, and the base repairs data nets toward 0.7 ns
-     - ECO sign-off run, whose electrical check holds every core pin to the ECO constraints' 0.7 ns (worst pin
-       reported against 0.700 ns)
+     - ECO sign-off run eco_r12b, whose electrical check holds every core pin to the ECO constraints' 0.7 ns (worst
+       pin 0.678 ns against 0.700 ns at slow); runs eco_r09 and eco_r12 before it
    * - R7
      - Port budgets were computed without the 0.35 ns setup uncertainty
      - minor
@@ -136,7 +136,7 @@ named by their plusargs. Findings C1 to C7 come from a reading of the routed bas
      - The kit's extra DRC rules had never been run
      - minor
      - Run once with their own output folder on r09's GDS, whose floorplan, grid, macros and fill r12 keeps: no
-       marker in any rule set (3.2 hours). The run on r12's GDS had not ended when r12 was recorded
+       marker in any rule set (3.2 hours). They were not run on r12's GDS or on the ECO's
      - runs r09 and r12 records
    * - C5
      - The timing exceptions had no table of the endpoints that each reaches
@@ -147,8 +147,8 @@ named by their plusargs. Findings C1 to C7 come from a reading of the routed bas
      - The second stepping's size was not known before the ECO
      - minor
      - The base repairs data nets toward 0.7 ns. The endpoints under 0.02 ns of hold and the nets over 0.7 ns are
-       counted on the base of record
-     - ``make stepping-size``, run r09 record
+       counted on the base of record, in sessions that read the parasitics before the constraints
+     - ``make stepping-size``, runs r09 and r12 records
    * - C7
      - The run records showed no worst path per mode and corner
      - minor

@@ -112,7 +112,8 @@ grid down to the strap ends, so the two levels share the limit. With the feed ab
      - 7.11 mV (0.592%)
      - 0.6%
 
-In the base revision's run of record, r12, at 37.31 mW on the same workload, the worse rail drops 7.27 mV (0.606%, VDD).
+In the base revision's run of record, r12, at 37.82 mW on the same workload (timed on the kit's cell Liberty), the worse
+rail drops 7.41 mV (0.618%, VDD); the ECO revision, eco_r12b, drops 0.617% at 37.81 mW.
 The chip's grid keeps 2.4% on each rail (28.8 mV) down to every strap end. With one edge unfed, the block's own drop
 rises to 1.09% with the west ends alone and to 2.25% with the east ends alone (r08), so the west edge in particular
 must be fed.
@@ -157,9 +158,10 @@ derates and with the SDC's driving cell at the port (r12, ``make views-clock``).
      - 1.067 / 1.123 / 1.185
      - 0.747 / 0.791 / 0.837
 
-The ECO revision keeps the tree, and its extraction gives ``clk_core`` registers 3.467 / 3.770 / 3.984 ns at slow
-and 1.547 / 1.693 / 1.799 ns at fast, memories 3.005 / 3.086 / 3.217 ns at slow, and ``clk_fe`` 1.634 / 1.714 /
-1.805 ns at slow (eco_r12, ``make views-clock REVISION=eco``).
+The ECO revision keeps the tree, and its extraction gives ``clk_core`` registers 3.480 / 3.777 / 3.979 ns at slow,
+2.244 / 2.443 / 2.577 ns at typical and 1.556 / 1.699 / 1.801 ns at fast, memories 3.007 / 3.092 / 3.222 ns at slow
+and 1.354 / 1.392 / 1.448 ns at fast, and ``clk_fe`` 1.633 / 1.713 / 1.805 ns at slow and 0.748 / 0.792 / 0.839 ns
+at fast (eco_r12b, ``make views-clock REVISION=eco``).
 
 The figures of a new run are printed by ``make views-clock`` with the same variables as ``make views`` (see Views). It runs
 ``scripts/clock_insertion.tcl`` once for each corner on the final database, the SDC view and sign-off's SPEF, and writes
@@ -387,17 +389,17 @@ Each view is read back in a session of its own, and ``make views`` fails on any 
 OpenSTA reading the netlist and SPEF views gives a worst setup slack of +0.070 ns (``func``, slow) and a worst hold
 slack of +0.036 ns (fast) in r08, against sign-off's +0.136 and +0.055 ns on the same layout. Its clock arrivals on the
 worst path, from ``scan_in[1]`` to a ring port register's scan input, differ from sign-off's session by about 30 ps.
-Sign-off's figures are the block's, and the readback's only show that the views read and time.
+Sign-off's figures are the block's, and the readback's only show that the views read and time. Since sign-off times
+the cells on the kit's Liberty, as the views do, the two agree within 1 ps on the worst slacks: +0.013 against
++0.012 ns of hold at fast on r12, and +0.022 against +0.021 ns of hold at fast and +0.019 against +0.018 ns of setup
+at slow on eco_r12b. The r08 difference above came before that change.
 
 What was not run
 ----------------
 
-* The ECO revision's views were built on eco_r12 and every readback passed. The readback's own OpenSTA session on the
-  ECO's netlist, SPEF and SDC views reads a hold slack of -0.015 ns at fast from ``scan_in[7]`` to the first register
-  of its chain, where sign-off reads +0.037 ns on the same layout (base r12: +0.013 against +0.062 ns). The cause of
-  the 50 ps between the two sessions at the scan inputs was not found; a chip flow that reads the views should give
-  ``scan_in[7]`` at least 15 ps of hold delay of its own at the fast corner until it is.
+* The ECO revision of record is eco_r12b. eco_r12, the ECO before it, passed sign-off only on the flow platform's
+  older cell Liberty and misses hold by up to 15 ps at three scan inputs on the kit's; its views are not delivered.
 * No chip-level flow has read the views. The readback is the block's own.
 * The Liberty views carry no power data and have no capture-mode view. The signed-off modes are ``func`` and ``shift``.
 * The LEF view carries no antenna figures. The kit's extra DRC rules passed on r09's GDS (same floorplan, grid and
-  macros as r12); their run on r12's GDS had not ended when this was written, and none was run on the ECO's GDS.
+  macros as r12); they were not run on r12's GDS or on the ECO's, since a run takes about 3.2 hours.

@@ -37,7 +37,7 @@ Fixes
 * Commit 388fe98: ``signoff/krabi_rlic.toml`` and ``signoff/krabi_rlic_eco.toml`` name the kit's cell Liberty for each
   corner (``[[corner]] lib``), and a ``sg13g2_buf_1`` may fix hold where setup has 0.15 ns of room (was 0.2 ns). The
   scan ports keep their 10 ns input budget in ``func`` at the 11.764 ns period, so their first registers have about
-  0.19 ns of setup room at slow; ``sg13g2_buf_1`` costs them about 0.11 to 0.17 ns there.
+  0.19 ns of setup room at slow; ``sg13g2_buf_1`` costs them 0.105 to 0.121 ns there (own sessions on eco_r12).
 * Commit ffb9165: the own timing sessions (stepping size, clock checks, views) read the parasitics before the
   constraints too. It came after the clean run, and changes no own check's verdict: the own checks rerun with it on
   both revisions passed with the same figures.
@@ -75,8 +75,9 @@ extraction after):
 
 Round 1 put a ``sg13g2_buf_1`` before each of the three scan-input registers that miss. The route of round 1 brought
 ``rdata[0]``, ``rdata[4]`` and ``u_sym_stage.sym_ready`` under the ECO's 0.015 ns hold target, and round 2 gave them
-two ``sg13g2_buf_1`` and one ``sg13g2_dlygate4sd1_1``. Rounds 2 and 3 also left two and then no pins over 0.7 ns
-(``place22700/A``, ``place22701/A`` at 0.70 ns), and round 3's route ended the misses.
+two ``sg13g2_buf_1`` and one ``sg13g2_dlygate4sd1_1``. The routes of rounds 1 and 2 left 8 and then 2 pins over
+0.7 ns at slow (before round 3: ``place22700/A`` and ``place22701/A`` at 0.70 ns), which the next round repaired, and
+after round 3's route no miss was left.
 
 Sign-off, in the clone:
 
@@ -208,3 +209,29 @@ Views
 readbacks passed. The readback's OpenSTA session on the netlist, SPEF and SDC views reads +0.019 ns of setup at slow
 and +0.022 ns of hold at fast, within 1 ps of sign-off's figures. The base's views (``build/views/r12``) read back
 likewise: 14 of 14, hold +0.013 ns at fast against sign-off's +0.012 ns.
+
+Record and release runs
+-----------------------
+
+In the project's checkout, on the clone's builds (``build/r12`` and ``build/eco_r12b`` name them), each with its own
+output folder:
+
+.. code-block:: text
+
+   signoff run signoff/krabi_rlic.toml -D flow_build=build/r12 --record --out build/signoff/r12_record -j 6
+   SIGNOFF PASS krabi_rlic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   signoff run signoff/krabi_rlic_eco.toml -D flow_build=build/r12 -D eco_build=build/eco_r12b --record \
+     --out build/signoff/eco_r12b -j 8
+   SIGNOFF PASS krabi_rlic_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   signoff run signoff/krabi_rlic.toml -D flow_build=build/r12 --release --out build/signoff/r12_release -j 6
+   SIGNOFF PASS krabi_rlic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/krabi_rlic_eco.toml -D flow_build=build/r12 -D eco_build=build/eco_r12b --release \
+     --out build/signoff/eco_r12b_release -j 10
+   SIGNOFF PASS krabi_rlic_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Each release run includes ``record`` (16 of 16), the comparison with the figures that the record runs wrote to
+``runs/signoff.csv``, and ``lock`` against the locked limits. The kit's extra DRC rules, which the release leaves out
+in a design of over 10,000 cells, were not run on either GDS.
