@@ -1,5 +1,5 @@
 eco_r09 Second stepping ECO on the base of record
-================================================
+=================================================
 
 The second stepping raises the hold uncertainty to 60 ps and lowers the maximum transition on core nets to 0.7 ns. Its
 constraints (``eco/krabi_rlic_eco_func.sdc`` and ``eco/krabi_rlic_eco_shift.sdc``) are written by a make rule from the

@@ -1,5 +1,5 @@
 r04 Clock-slew pass and repair on extracted parasitics (not kept)
-================================================================
+=================================================================
 
 This run tried to close the misses of r03 in a copy of its build. It changed four stages. The tree stage gained a
 clock-slew pass that upsizes or splits any clock net with a pin over 0.18 ns at slow, after the memory clocks were tuned

@@ -1,5 +1,5 @@
 r06 and r07 Post-route repair with sign-off's corner scaling and a 0.7 ns transition margin
-==========================================================================================
+===========================================================================================
 
 Both runs start from the detailed route of r05 (``build/r05/5_4_route.odb``, copied into their own folders) and run
 the post-route stage of their commit, started by hand with ``openroad`` at eight threads, then the final stage and the

@@ -1,5 +1,5 @@
 r10 Clock balance on the extraction, after routing
-=================================================
+==================================================
 
 Run r09 balanced the tree's branches on the placement estimate, and once extracted its taps 2 to 4 arrived about
 0.35 ns ahead of taps 0 and 1. This run starts from r09's routed database (``build/r09/5_4_route.odb``) and adds a

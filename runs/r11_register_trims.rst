@@ -1,5 +1,5 @@
 r11 Clock balance and register trims on the extraction (failed: unrouted clock nets)
-===================================================================================
+====================================================================================
 
 Run r10 balanced whole branches on the extraction and still missed the port register window by 10 ps and ring 2's
 lead by 36 ps, because a branch moves all of its registers at once. This run adds the fourth attempt to the committed

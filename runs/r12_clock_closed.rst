@@ -1,5 +1,5 @@
 r12 Clock balance and register trims on the extraction (base of record)
-======================================================================
+=======================================================================
 
 Run r12 is r11's post-route repair with the clock edits made after incremental routing has started, so that their
 nets are routed (commit 27d88ae). It is the fourth attempt at the plan's clock tree (r08: stock tree; r09: planned
