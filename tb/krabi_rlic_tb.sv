@@ -1458,6 +1458,125 @@ module krabi_rlic_tb;
     send_symbols("D   ");
   endtask
 
+  // symbol regions
+
+  localparam int REGION_SLACK = 20;
+  localparam int REGION_WAIT = 300;
+
+  // a region is free and the user holds none, so the header must go at once
+  task automatic take_region(input logic [31:0] name, input string why);
+    bit done;
+    done = 1'b0;
+    fork
+      begin
+        send_symbols(name);
+        done = 1'b1;
+      end
+      begin
+        longint deadline;
+        deadline = cycle + 600;
+        while (!done && cycle < deadline)
+          @(posedge clk_core);
+        if (!done)
+          fail($sformatf("symbol packet of %s not taken within 600 cycles %s", name, why));
+      end
+    join
+    if (sym_accept_cycle - sym_offer_cycle > REGION_SLACK)
+      fail($sformatf("symbol header of %s waited %0d cycles %s", name, sym_accept_cycle - sym_offer_cycle, why));
+    note($sformatf("check symbol header of %s taken %0d cycles after it was offered %s", name,
+                   sym_accept_cycle - sym_offer_cycle, why));
+  endtask
+
+  // returns with the header offered and still waiting
+  task automatic offer_held_symbols(input logic [31:0] name, input string why);
+    longint offered;
+    offered = sym_offer_cycle;
+    fork
+      send_symbols(name);
+    join_none
+    while (sym_offer_cycle == offered)
+      @(posedge clk_core);
+    wait_core(REGION_WAIT);
+    if (sym_accept_cycle >= sym_offer_cycle)
+      fail($sformatf("symbol header of %s taken %0d cycles after it was offered %s", name,
+                     sym_accept_cycle - sym_offer_cycle, why));
+    note($sformatf("check symbol header of %s still waits %0d cycles after it was offered %s", name,
+                   cycle - sym_offer_cycle, why));
+  endtask
+
+  // The cancel ends with its status word, and the status link is never stalled here, so the held header must be
+  // taken within a few cycles of that word and not long before it.
+  task automatic check_region_reuse(input int tag, input logic [31:0] name, input string how);
+    longint ended;
+    longint deadline;
+    ended = packet_cycle[packet_index_of(tag)];
+    deadline = ended + REGION_SLACK;
+    while (sym_accept_cycle < sym_offer_cycle && cycle <= deadline)
+      @(posedge clk_core);
+    if (sym_accept_cycle < sym_offer_cycle || sym_accept_cycle > deadline)
+      fail($sformatf("symbol header of %s not taken within %0d cycles of the status word of the %s cancel (tag %0d) that released a region",
+                     name, REGION_SLACK, how, tag));
+    if (sym_accept_cycle + REGION_SLACK < ended)
+      fail($sformatf("symbol header of %s taken %0d cycles before the %s cancel (tag %0d) that released a region ended",
+                     name, ended - sym_accept_cycle, how, tag));
+    note($sformatf("check symbol header of %s taken %0d cycles after the status word of the %s cancel with the release bit",
+                   name, sym_accept_cycle - ended, how));
+  endtask
+
+  // Each region is held, released and taken again. With every region held, one is freed by a refused cancel, one
+  // by a done pass and two by fences, one running and one queued. Slot 4 has ended in ring 4 before this starts.
+  task automatic region_cycles();
+    int tags [10];
+    note("symbol regions: four held at once, each released by a refused, done or fenced cancel and taken again");
+    send_context("H   ");
+    take_region("E   ", "with every region free");
+    take_region("F   ", "with three regions free");
+    take_region("G   ", "with two regions free");
+    offer_held_symbols("E   ", "while user E holds a region and another is free");
+    send_cancel("E   ", 6, 1'b1, tags[0]);
+    expect_refused_user(tags[0], "E   ", 6, 1);
+    check_region_reuse(tags[0], "E   ", "refused");
+
+    note("a cancel of user F behind the one that released F's region is refused with reason 2");
+    send_cancel("F   ", 7, 1'b1, tags[1]);
+    send_cancel("F   ", 0, 1'b0, tags[2]);
+    expect_refused_user(tags[1], "F   ", 7, 1);
+    expect_refused_user(tags[2], "F   ", 0, 2);
+
+    take_region("H   ", "with two regions free");
+    take_region("S   ", "with one region free");
+    offer_held_symbols("A   ", "with every region held");
+    send_cancel("H   ", 0, 1'b1, tags[3]);
+    expect_done(tags[3], "H   ", 0);
+    check_region_reuse(tags[3], "A   ", "done");
+    read_ring(0);
+    check_image(0, "c0H ");
+
+    offer_held_symbols("B   ", "with every region held");
+    send_cancel("S   ", 0, 1'b1, tags[4]);
+    send_cancel("G   ", 0, 1'b1, tags[5]);
+    wait_core(3000);
+    void'(fe_push(FORMULA, 150, 1'b1, 64));
+    expect_fenced(tags[4], "S   ", 0, 1'b0);
+    expect_fenced(tags[5], "G   ", 0, 1'b0);
+    check_region_reuse(tags[4], "B   ", "fenced");
+    take_region("C   ", "after a running and a queued cancel were fenced");
+
+    note("every region released by a refused cancel, then four packets taken at once");
+    send_cancel("E   ", 5, 1'b1, tags[6]);
+    send_cancel("A   ", 6, 1'b1, tags[7]);
+    send_cancel("B   ", 7, 1'b1, tags[8]);
+    send_cancel("C   ", 5, 1'b1, tags[9]);
+    expect_refused_user(tags[6], "E   ", 5, 1);
+    expect_refused_user(tags[7], "A   ", 6, 1);
+    expect_refused_user(tags[8], "B   ", 7, 1);
+    expect_refused_user(tags[9], "C   ", 5, 1);
+    take_region("D   ", "with every region released");
+    take_region("F   ", "with three regions free");
+    take_region("G   ", "with two regions free");
+    take_region("H   ", "with one region free");
+  endtask
+
   task automatic test_cancel();
     int tags [8];
     bring_up();
@@ -1496,6 +1615,9 @@ module krabi_rlic_tb;
     read_ring(4);
     check_source(4, 4, 0, 0, SLOT_CHIPS, "received slot 4 (no pass ran on it)");
     expect_quiet("after the cancels");
+
+    region_cycles();
+    expect_quiet("after the region cycles");
   endtask
 
   // test=order

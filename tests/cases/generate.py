@@ -275,6 +275,8 @@ def run_cancel(stimulus):
     run.cancel(2, "D")
     for ring in range(4):
         run.image(f"c{ring}", ring)
+    run.cancel(0, "H")
+    run.image("c0H", 0)
     return run
 
 
