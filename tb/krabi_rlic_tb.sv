@@ -1795,6 +1795,29 @@ module krabi_rlic_tb;
     expect_quiet($sformatf("after the echo and refusal at offset %0d", offset));
   endtask
 
+  // clk_fe at twice clk_core fills the FIFO within a few samples. The sweep before has left ring 6 filling.
+  task automatic fifo_overflow();
+    int tags [3];
+    int descriptor;
+    note("samples that meet a full FIFO are dropped, so their slot and the slot after it never become ready");
+    send_timing(7, "sl7 ", tags[0]);
+    fe_period = core_period / 2.0;
+    descriptor = fe_push(FORMULA, 160, 1'b0, SLOT_SAMPLES);
+    wait_started(descriptor);
+    expect_echo(tags[0], 7, "sl7 ");
+    wait_finished(descriptor);
+    fe_period = fe_fast_period;
+    descriptor = fe_push(FORMULA, 161, 1'b0, SLOT_SAMPLES);
+    descriptor = fe_push(FORMULA, 162, 1'b0, 32);
+    wait_started(descriptor);
+    send_cancel("A   ", 7, 1'b0, tags[1]);
+    expect_refused_user(tags[1], "A   ", 7, 1);
+    send_cancel("A   ", 0, 1'b0, tags[2]);
+    expect_refused_user(tags[2], "A   ", 0, 1);
+    read_chips(0, 0, SLOT_CHIPS);
+    check_source(0, FORMULA, 161, 0, SLOT_CHIPS, "slot sent at the nominal rate after the overflow");
+  endtask
+
   task automatic test_timing();
     int tags [16];
     int descriptor;
@@ -1888,6 +1911,9 @@ module krabi_rlic_tb;
     note($sformatf("check %0d slot starts: each gave its timing echo and the refusal sent beside it, once each",
                    TIMING_SWEEP));
     expect_quiet("after the timing commands");
+
+    fifo_overflow();
+    expect_quiet("after the FIFO overflow");
   endtask
 
   // test=fence
