@@ -63,6 +63,7 @@
       "+test=reset_fe",
       "+test=reset_core",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_release +verilator+rand+reset+2 +verilator+seed+11",
       "+test=backpressure +seed=2",
       "+test=malformed"
     ]

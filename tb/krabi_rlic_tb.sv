@@ -397,6 +397,7 @@ module krabi_rlic_tb;
   longint dm_outstanding_cycle [$];
   int dm_histogram [DM_LATENCY_LIMIT + 1];
   int dm_max_latency;
+  int dm_last_latency;
   int dm_stall_percent;
   bit dm_trace;
   int trace_address [$];
@@ -428,6 +429,7 @@ module krabi_rlic_tb;
           fail_now($sformatf("demodulator read of ring %0d chip %0d answered after %0d cycles", address >> 11,
                              address & 2047, latency));
         dm_histogram[latency]++;
+        dm_last_latency = latency;
         if (latency > dm_max_latency)
           dm_max_latency = latency;
         dm_buffer[address & 2047] = dm_rsp_data;
@@ -1179,6 +1181,7 @@ module krabi_rlic_tb;
   int fe_gap_percent;
   int fe_trigger_slot;
   int fe_trigger_sample;
+  bit fe_abandon;
   event fe_trigger;
   realtime fe_start_time [int];
 
@@ -1201,6 +1204,12 @@ module krabi_rlic_tb;
     forever begin
       @(posedge clk_fe);
       #(fe_period / 4.0);
+      if (fe_abandon) begin
+        if (active)
+          fe_finished++;
+        active = 1'b0;
+        fe_abandon = 1'b0;
+      end
       if (!active && fe_source_queue.size() > 0) begin
         source = fe_source_queue.pop_front();
         tag = fe_tag_queue.pop_front();
@@ -2791,6 +2800,239 @@ module krabi_rlic_tb;
     expect_quiet("after the sweep of both resets");
   endtask
 
+  // test=reset_release
+
+  localparam int FIRST_SLOT_SAMPLES = 64;
+
+  bit first_command_done;
+  bit first_symbols_done;
+  bit first_read_done;
+  int first_read_chip;
+  longint released_cycle;
+
+  function automatic int load_context_words(input logic [31:0] name);
+    int entry;
+    int tag;
+    entry = context_entry(name);
+    tag = new_tag();
+    cmd_words[0] = header(OP_CONTEXT, tag, context_user(entry), 0, 0, 0);
+    for (int i = 0; i < 8; i++)
+      cmd_words[1 + i] = stimulus[CONTEXT_BASE + 8 * entry + i];
+    return tag;
+  endfunction
+
+  function automatic int load_cancel_words(input logic [31:0] name, input int ring, input bit release_region);
+    int entry;
+    int tag;
+    entry = context_entry(name);
+    tag = new_tag();
+    cmd_words[0] = header(OP_CANCEL, tag, context_user(entry), ring, context_subpacket(entry, ring), release_region);
+    return tag;
+  endfunction
+
+  task automatic first_command(input int length);
+    bit aborted;
+    cmd_send(length, aborted);
+    if (aborted)
+      fail("command offered in the first cycle after a reset was cut");
+    first_command_done = 1'b1;
+  endtask
+
+  task automatic first_symbols(input logic [31:0] name);
+    send_symbols(name);
+    first_symbols_done = 1'b1;
+  endtask
+
+  task automatic first_read(input int ring, input int chip);
+    read_chips(ring, chip, 1);
+    first_read_done = 1'b1;
+  endtask
+
+  // The command in cmd_words, the symbol packet and the read are offered from the first clk_core cycle after the
+  // release. With a sample tag, the slot in flight is cut and a short slot with fe_subframe_start is offered from the
+  // first clk_fe cycle, followed by a second one.
+  task automatic reset_then_access(input int kind, input int cmd_length, input logic [31:0] symbols, input int ring,
+                                   input int chip, input int sample_tag);
+    first_command_done = 1'b0;
+    first_symbols_done = 1'b0;
+    first_read_done = 1'b0;
+    first_read_chip = chip;
+    pulse_reset(kind, reset_min_ns);
+    released_cycle = cycle;
+    if (sample_tag >= 0) begin
+      fe_abandon = 1'b1;
+      void'(fe_push(FORMULA, sample_tag, 1'b1, FIRST_SLOT_SAMPLES));
+      void'(fe_push(FORMULA, sample_tag + 1, 1'b1, FIRST_SLOT_SAMPLES));
+    end
+    fork
+      first_command(cmd_length);
+      first_symbols(symbols);
+      first_read(ring, chip);
+    join_none
+  endtask
+
+  // an idle memory answers at the fourth edge
+  task automatic wait_first_accesses(input bit known, input logic [63:0] word, input string what);
+    longint deadline;
+    deadline = cycle + 2000;
+    while (!first_command_done || !first_symbols_done || !first_read_done) begin
+      if (cycle > deadline)
+        fail($sformatf("accesses offered from the first cycle %s not all taken within 2000 cycles", what));
+      @(posedge clk_core);
+    end
+    if (dm_last_latency != 4)
+      fail($sformatf("read of an idle memory offered from the first cycle %s answered in %0d cycles", what,
+                     dm_last_latency));
+    if (known && dm_buffer[first_read_chip] !== word)
+      fail($sformatf("read offered from the first cycle %s: %s", what, describe_word(word, dm_buffer[first_read_chip])));
+    note($sformatf("check accesses offered from the first cycle %s: command header taken %0d cycles after the release, symbol header %0d, read answered in 4 cycles",
+                   what, cmd_accept_cycle - released_cycle, sym_accept_cycle - released_cycle));
+  endtask
+
+  // The subframe start offered in the first clk_fe cycle either started memory 0 or was dropped with its slot, in
+  // which case the second one started memory 0. Either way no other word is written.
+  task automatic check_first_subframe(input int sample_tag, input string what, output int last_ring);
+    bit taken;
+    read_chips(0, 0, 64);
+    taken = dm_buffer[0] === source_word(FORMULA, sample_tag, 0);
+    check_source(0, FORMULA, taken ? sample_tag : sample_tag + 1, 0, FIRST_SLOT_SAMPLES / 2,
+                 $sformatf("%s slot with fe_subframe_start %s", taken ? "first" : "second", what));
+    check_shadow(0, FIRST_SLOT_SAMPLES / 2, what);
+    read_chips(4, 0, 64);
+    if (taken) begin
+      check_source(4, FORMULA, sample_tag + 1, 0, FIRST_SLOT_SAMPLES / 2, $sformatf("second slot %s", what));
+      check_shadow(4, FIRST_SLOT_SAMPLES / 2, what);
+    end else begin
+      check_shadow(4, 0, what);
+    end
+    last_ring = taken ? 4 : 0;
+    note($sformatf("check subframe start offered in the first clk_fe cycle %s: %s, memory %0d holds the second slot",
+                   what, taken ? "taken in memory 0" : "dropped with its slot", last_ring));
+  endtask
+
+  // after a reset the next slot lands in memory 1 or 5, and the user given in the first cycle is cancelled there
+  task automatic cancel_after_reset(input int last_ring, input logic [31:0] name, input byte prefix, input int tag_base);
+    int ring;
+    int tags [2];
+    int descriptor;
+    ring = last_ring + 1;
+    send_timing(ring, ring == 1 ? "sl1 " : "sl5 ", tags[0]);
+    void'(fe_push(ring, 0, 1'b0, SLOT_SAMPLES));
+    descriptor = fe_push(FORMULA, tag_base, 1'b0, 32);
+    expect_echo(tags[0], ring, ring == 1 ? "sl1 " : "sl5 ");
+    wait_started(descriptor);
+    send_cancel(name, ring, 1'b0, tags[1]);
+    expect_done(tags[1], name, ring);
+    read_ring(ring);
+    check_image(ring, {prefix, 8'("0") + 8'(ring), name[31:24], " "});
+  endtask
+
+  task automatic test_reset_release();
+    int tags [10];
+    int descriptor;
+    int last;
+    int first_slot;
+    logic [63:0] word;
+
+    note("rst_core_n alone at its minimum length from a random start, rst_fe_n high throughout");
+    fe_gap_percent = 50;
+    descriptor = fe_push(FORMULA, 140, 1'b1, 400);
+    wait_core(20 + $urandom_range(200));
+    #(real'($urandom_range(1000)) / 100.0);
+    tags[0] = load_context_words("A   ");
+    reset_then_access(RESET_CORE, 9, "A   ", 5, 9, -1);
+    wait_first_accesses(1'b0, 64'd0, "after rst_core_n alone from a random start");
+    expect_ingress_reset("after rst_core_n alone from a random start");
+    word = dm_buffer[9];
+    read_chips(5, 9, 1);
+    if (dm_buffer[9] !== word)
+      fail($sformatf("ring 5 chip 9 read %016h in the first cycle after rst_core_n and %016h later", word, dm_buffer[9]));
+    fe_gap_percent = 0;
+    wait_finished(descriptor);
+
+    note("the context and symbols of user A, given in the first cycle, used by a cancel of the first slot after the reset");
+    fork
+      begin
+        send_symbols("B   ");
+        send_symbols("C   ");
+      end
+    join_none
+    send_context("B   ");
+    send_context("C   ");
+    send_context("D   ");
+    send_context("E   ");
+    send_context("F   ");
+    first_slot = fe_pushed;
+    start_subframe_zero(5);
+    wait_started(first_slot + 1);
+    send_cancel("A   ", 0, 1'b1, tags[1]);
+    wait_started(first_slot + 2);
+    send_cancel("B   ", 1, 1'b1, tags[2]);
+    wait_started(first_slot + 3);
+    send_cancel("C   ", 2, 1'b1, tags[3]);
+    expect_done(tags[1], "A   ", 0);
+    read_ring(0);
+    check_image(0, "r0A ");
+    shadow_read(0);
+
+    note("rst_fe_n alone while the lane cancels, a cancel is queued, a timing command waits and slot 4 arrives");
+    wait_started(first_slot + 4);
+    send_timing(5, "sl5 ", tags[4]);
+    wait_core(1000);
+    shadow_read(4);
+    if (packet_index_of(tags[2]) >= 0)
+      fail("the cancel of ring 1 ended before rst_fe_n");
+    tags[5] = load_cancel_words("D   ", 3, 1'b0);
+    reset_then_access(RESET_FE, 1, "D   ", 3, 9, 170);
+    wait_first_accesses(1'b1, source_word(3, 0, 9), "after rst_fe_n alone");
+    expect_ingress_reset("after rst_fe_n alone in mid-traffic");
+    wait_finished(fe_pushed - 1);
+    check_first_subframe(170, "after rst_fe_n alone", last);
+    wait_core(100);
+    if (packet_index_of(tags[4]) >= 0)
+      fail($sformatf("the timing command waiting at rst_fe_n produced a status word: %s",
+                     describe_packet(packet_index_of(tags[4]))));
+    note("check the timing command waiting at rst_fe_n was discarded");
+    expect_done(tags[2], "B   ", 1);
+    expect_done(tags[3], "C   ", 2);
+    expect_done(tags[5], "D   ", 3);
+    read_ring(1);
+    check_image(1, "s1B ");
+    read_ring(2);
+    check_image(2, "s2C ");
+    read_ring(3);
+    check_image(3, "s3D ");
+
+    note("rst_core_n alone while the lane cancels and a slot arrives");
+    shadow_read(0);
+    shadow_read(4);
+    send_cancel("D   ", 2, 1'b0, tags[6]);
+    void'(fe_push(FORMULA, 172, 1'b0, SLOT_SAMPLES));
+    wait_core(3000);
+    tags[7] = load_context_words("E   ");
+    reset_then_access(RESET_CORE, 9, "E   ", 3, 9, 174);
+    wait_first_accesses(1'b1, expected[image_base("s3D ") + 9], "after rst_core_n alone");
+    expect_ingress_reset("after rst_core_n alone in mid-traffic");
+    wait_finished(fe_pushed - 1);
+    check_first_subframe(174, "after rst_core_n alone", last);
+    cancel_after_reset(last, "E   ", "x", 176);
+
+    note("both resets while the lane cancels and a slot arrives");
+    shadow_read(0);
+    shadow_read(4);
+    send_cancel("E   ", last + 1, 1'b0, tags[8]);
+    void'(fe_push(FORMULA, 178, 1'b0, SLOT_SAMPLES));
+    wait_core(3000);
+    tags[9] = load_context_words("F   ");
+    reset_then_access(RESET_BOTH, 9, "F   ", last + 2, 5, 180);
+    wait_first_accesses(1'b1, source_word(FORMULA, 176, 5), "after both resets");
+    expect_ingress_reset("after both resets in mid-traffic");
+    wait_finished(fe_pushed - 1);
+    check_first_subframe(180, "after both resets", last);
+    cancel_after_reset(last, "F   ", "y", 182);
+    expect_quiet("after the resets and the accesses that followed them");
+  endtask
+
   // test=backpressure
 
   task automatic test_backpressure();
@@ -3081,6 +3323,8 @@ module krabi_rlic_tb;
     fe_gap_percent = 0;
     fe_trigger_slot = -1;
     fe_trigger_sample = -1;
+    fe_abandon = 1'b0;
+    dm_last_latency = 0;
     longest_pass = 0;
     background_done = 1'b0;
     clk_core = 1'b0;
@@ -3107,7 +3351,7 @@ module krabi_rlic_tb;
     if (stimulus[TIMING_NAMES_BASE][63:32] != "sl0 ")
       fail("tests/cases/stimulus.hex is missing or not the generator's layout");
 
-    rst_core_n = test_name == "reset_both" ? 1'b1 : 1'b0;
+    rst_core_n = test_name == "reset_both" || test_name == "reset_release" ? 1'b1 : 1'b0;
     rst_fe_n = rst_core_n;
     note($sformatf("test=%s seed %0d, clk_core %0.3f ns, clk_fe %0.3f ns, minimum reset %0.1f ns", test_name, seed,
                    core_period, fe_period, reset_min_ns));
@@ -3130,7 +3374,7 @@ module krabi_rlic_tb;
 
     // judge no output before the first reset has acted
     #(0.1);
-    if (test_name != "reset_both")
+    if (test_name != "reset_both" && test_name != "reset_release")
       window_armed = 1'b1;
 
     case (test_name)
@@ -3143,6 +3387,7 @@ module krabi_rlic_tb;
       "reset_fe": test_reset_fe();
       "reset_core": test_reset_core();
       "reset_both": test_reset_both();
+      "reset_release": test_reset_release();
       "backpressure": test_backpressure();
       "malformed": test_malformed();
       default: fail($sformatf("unknown test '%s'", test_name));

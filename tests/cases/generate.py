@@ -369,6 +369,25 @@ def run_reset_both(stimulus):
     return run
 
 
+def run_reset_release(stimulus):
+    run = Run(stimulus, "reset_release")
+    for ring in range(4):
+        run.load(ring)
+    for ring, name in enumerate(["A", "B", "C", "D"]):
+        run.cancel(ring, name)
+    run.image("r0A", 0)
+    run.image("s1B", 1)
+    run.image("s2C", 2)
+    run.image("s3D", 3)
+    # the memory that a slot after a reset takes depends on whether the first subframe start was dropped
+    for prefix, name in [("x", "E"), ("y", "F")]:
+        for ring in [1, 5]:
+            run.load(ring)
+            run.cancel(ring, name)
+            run.image(f"{prefix}{ring}{name}", ring)
+    return run
+
+
 def run_backpressure(stimulus):
     run = Run(stimulus, "backpressure")
     for ring in range(3):
@@ -427,7 +446,7 @@ def run_workload(stimulus):
 
 
 RUNS = [run_workload, run_cancel, run_order, run_timing, run_fence, run_reestimate, run_reset_fe, run_reset_core, run_reset_both,
-        run_backpressure, run_malformed]
+        run_reset_release, run_backpressure, run_malformed]
 
 
 def main():
