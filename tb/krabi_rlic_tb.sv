@@ -1532,6 +1532,16 @@ module krabi_rlic_tb;
                    name, sym_accept_cycle - ended, how));
   endtask
 
+  longint held_word_cycle;
+  bit held_context_done;
+
+  task automatic context_behind_pass(input logic [31:0] name);
+    held_context_done = 1'b0;
+    send_context(name);
+    held_word_cycle = cmd_word_cycle[2];
+    held_context_done = 1'b1;
+  endtask
+
   // Each region is held, released and taken again. With every region held, one is freed by a refused cancel, one
   // by a done pass and two by fences, one running and one queued. Slot 4 has ended in ring 4 before this starts.
   task automatic region_cycles();
@@ -1564,12 +1574,25 @@ module krabi_rlic_tb;
     offer_held_symbols("B   ", "with every region held");
     send_cancel("S   ", 0, 1'b1, tags[4]);
     send_cancel("G   ", 0, 1'b1, tags[5]);
+    fork
+      context_behind_pass("G   ");
+    join_none
     wait_core(3000);
     void'(fe_push(FORMULA, 150, 1'b1, 64));
     expect_fenced(tags[4], "S   ", 0, 1'b0);
     expect_fenced(tags[5], "G   ", 0, 1'b0);
     check_region_reuse(tags[4], "B   ", "fenced");
     take_region("C   ", "after a running and a queued cancel were fenced");
+
+    note("a context write of user G, held behind G's queued cancel, goes on when that cancel is fenced");
+    while (!held_context_done)
+      @(posedge clk_core);
+    if (held_word_cycle + REGION_SLACK < packet_cycle[packet_index_of(tags[5])]
+        || held_word_cycle > packet_cycle[packet_index_of(tags[5])] + 64)
+      fail($sformatf("word 2 of the context write of user G transferred in cycle %0d, G's queued cancel fenced in cycle %0d",
+                     held_word_cycle, packet_cycle[packet_index_of(tags[5])]));
+    note($sformatf("check context write of user G held until its queued cancel was fenced, word 2 taken %0d cycles after the fenced word",
+                   held_word_cycle - packet_cycle[packet_index_of(tags[5])]));
 
     note("every region released by a refused cancel, then four packets taken at once");
     send_cancel("E   ", 5, 1'b1, tags[6]);
@@ -3169,6 +3192,7 @@ module krabi_rlic_tb;
     int user_d;
     int user_b;
     logic [31:0] names [4];
+    logic [63:0] earlier [64];
     names = '{"D   ", "B   ", "A   ", "C   "};
     bring_up();
     entry_d = find_name(SYMBOL_NAMES_BASE, 16, "D   ", "symbol region");
@@ -3258,6 +3282,20 @@ module krabi_rlic_tb;
     read_ring(1);
     check_image(1, "m1  ");
     expect_quiet("after the malformed packets");
+
+    note("an odd sample left at a slot start is dropped");
+    read_chips(5, 0, 64);
+    for (int n = 0; n < 64; n++)
+      earlier[n] = dm_buffer[n];
+    descriptor = fe_push(FORMULA, 112, 1'b0, 63);
+    descriptor = fe_push(FORMULA, 113, 1'b0, 8);
+    wait_finished(descriptor);
+    read_chips(5, 0, 64);
+    check_source(5, FORMULA, 112, 0, 31, "slot of 63 samples");
+    for (int n = 31; n < 64; n++)
+      if (dm_buffer[n] !== earlier[n])
+        fail($sformatf("ring 5 chip %0d written by a slot of 63 samples: %s", n, describe_word(earlier[n], dm_buffer[n])));
+    note("check ring 5 chips 31 to 63 unchanged after a slot of 63 samples");
   endtask
 
   // main
