@@ -53,8 +53,12 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-$(BUILD)/1_synth.key: flow/synth.tcl design.json $(RTL_FILES) FORCE
-	$(key)
+# Synthesis reads the file and include lists of design.json, not its bench.
+$(BUILD)/1_synth.key: flow/synth.tcl $(RTL_FILES) FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo 'files $(RTL_FILES) include $(RTL_INCLUDES)'; \
+	  echo '$(TOOLS) $(RTL_PARAMETERS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.key
 	$(call run,1_synth,yosys -c flow/synth.tcl)
 

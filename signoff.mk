@@ -190,6 +190,11 @@ own-selftest:
 	$(call accepts,views_lef,env VIEW_LEF=tests/cases/views_block.lef REFERENCE=tests/cases/views_block.def \
 	  PIN_ORDER=tests/cases/views_pin_order.cfg REPORT=$(SELFTEST)/views_lef_report.txt $(OWN_OPENROAD) \
 	  scripts/views_check_layout.tcl)
+	$(call rejects,views_pins_missing,$(PYTHON) scripts/pin_centres.py tests/cases/views_pin_missing.lef \
+	  --pin-order tests/cases/views_pin_order.cfg --top $(TOP) --report $(SELFTEST)/views_pins_missing_report.txt,\
+	  FAIL: pin sym_ready has 0 Metal2 shapes)
+	$(call accepts,views_pins,$(PYTHON) scripts/pin_centres.py tests/cases/views_block.lef \
+	  --pin-order tests/cases/views_pin_order.cfg --top $(TOP) --report $(SELFTEST)/views_pins_report.txt)
 	@$(PYTHON_EXE) tests/cases/views_cases.py --gds $(SELFTEST)/views_block.gds
 	$(call rejects,views_gds_pin_missing,$(PYTHON_EXE) scripts/views_check_gds.py $(SELFTEST)/views_block.gds \
 	  --lef tests/cases/views_pin_missing.lef --report $(SELFTEST)/views_gds_pin_missing_report.txt,\
@@ -228,7 +233,7 @@ VIEW_LIBERTIES := $(foreach mode,$(VIEW_MODES),$(foreach name,$(CORNER_NAMES),$(
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(FINAL_NETLIST) $(VIEWS)/pin_order.cfg \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) \
   $(foreach name,$(CORNER_NAMES),$(VIEWS)/$(TOP)_$(name).spef) $(VIEW_LIBERTIES)
-VIEW_REPORTS := layout gds $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),timing_$(mode)_$(corner) \
+VIEW_REPORTS := layout gds pins $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),timing_$(mode)_$(corner) \
   liberty_$(mode)_$(corner)))
 VIEW_OPENROAD := timeout $(OWN_TIMEOUT) openroad -no_init -threads $(THREADS) -exit
 VIEW_STA := timeout $(OWN_TIMEOUT) sta -no_init -no_splash -threads $(THREADS) -exit
@@ -313,6 +318,12 @@ $(VIEW_READBACK)/layout.txt: scripts/views_check_layout.tcl $(VIEWS)/$(TOP).lef 
 	@mkdir -p $(VIEW_READBACK)
 	$(call run,readback_layout,env VIEW_LEF=$(VIEWS)/$(TOP).lef REFERENCE=$(VIEW_ODB) PIN_ORDER=$(VIEWS)/pin_order.cfg \
 	  REPORT=$@ $(VIEW_OPENROAD) scripts/views_check_layout.tcl)
+
+# pin centres by group of the pin order, for the chip's floorplan
+$(VIEW_READBACK)/pins.txt: scripts/pin_centres.py $(VIEWS)/$(TOP).lef $(VIEWS)/pin_order.cfg
+	@mkdir -p $(VIEW_READBACK)
+	$(call run,readback_pins,$(PYTHON) scripts/pin_centres.py $(VIEWS)/$(TOP).lef --pin-order $(VIEWS)/pin_order.cfg \
+	  --top $(TOP) --report $@)
 
 $(VIEW_READBACK)/gds.txt: scripts/views_check_gds.py $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef
 	@mkdir -p $(VIEW_READBACK)
