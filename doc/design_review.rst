@@ -43,7 +43,8 @@ named by their plusargs. Findings C1 to C7 come from a reading of the routed bas
      - serious
      - Either reset clears both halves of the ingress. Nothing is written until the next subframe start, which lands in
        memory 0, and an interrupted slot never becomes ready
-     - bench ``test=reset_fe``, ``test=reset_core``, ``test=reset_both``
+     - bench ``test=reset_fe``, ``test=reset_core``, ``test=reset_both``, and ``test=reset_release`` for an access in
+       the first cycle after each reset from a random start state
    * - R5
      - The tree was planned to 0.7 ns of clock slew at slow, but sign-off allows 150 ps at typical on every clock pin, and
        the ECO freezes the tree
@@ -74,7 +75,8 @@ named by their plusargs. Findings C1 to C7 come from a reading of the routed bas
      - serious
      - Symbol packets carry the user. A region becomes valid at its last word and is released by the release bit of the
        user's last cancel, whether done, fenced or refused. A cancel with no valid region is refused with reason 2
-     - bench ``test=order``, message model
+     - bench ``test=order``, ``test=cancel`` (all four regions held, released by each kind of cancel end and taken
+       again), message model
    * - S2
      - ``rst_fe_n`` clears the core half of the ingress asynchronously, so its write request, address and data change
        at any point of the ``clk_core`` cycle and can upset the arbiter or a memory's inputs

@@ -5,19 +5,21 @@ Krabi-RLIC is delivered as a hard block, ``krabi_rlic``, for the three sector in
 narrow and lies between the demodulator array to the north and the uplink front end to the south, with the controller
 links, clocks, resets and scan ports on its west edge. This document gives what the chip needs to place, power, clock,
 time and test the block. The ports' behaviour is specified in the Krabi-RLIC interface, and the derivation of the sizes
-and budgets in the Krabi-RLIC plan. Figures name the run that made them. The base revision's run of record is r12, which has the same floorplan, pins and
-grid as r08 and r09.
+and budgets in the Krabi-RLIC plan. Figures name the run that made them. Release 1.0 holds the base revision r12 and
+the ECO revision eco_r12b, which have the same floorplan, pins and grid as r08 and r09.
 
 Outline and pins
 ----------------
 
-The outline is 6,479.52 x 1,561.14 um (r08), with its origin at the lower left corner. The pin sides assume the block is
+The outline is 6,479.52 x 1,561.14 um, with its origin at the lower left corner. The pin sides assume the block is
 placed unrotated, with its north edge facing the demodulator array. Signal pins lie on the die edge. A west pin is a
 Metal3 rectangle of 1.2 x 0.2 um, and a north or south pin a Metal2 rectangle of 0.2 x 1.2 um.
 
 The pin order is written in ``flow/pin_order.cfg``, which the floorplan places pins from and which is delivered with the
 views. Each group of pins is spread evenly over its span, from south to north on the west edge and from west to east on
-the north and south edges. The positions below are the pin centres in the LEF view of r08.
+the north and south edges. The positions below are the pin centres in release 1.0's LEF views, which ``make views``
+reads back by group (``readback/pins.txt``). The LEF views of r12 and eco_r12b are identical, and every centre, pitch
+and strap equals those of r08's LEF, on which this table was first written.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ the north and south edges. The positions below are the pin centres in the LEF vi
      - Layer
      - Pins in order
      - Span (um)
-     - Pin centres (r08, um)
+     - Pin centres (um)
    * - west
      - Metal3
      - ``scan_en``, ``test_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``, ``scan_fe_in``, ``scan_fe_out``
@@ -64,7 +66,7 @@ the north and south edges. The positions below are the pin centres in the LEF vi
      - channel between ring 3 and ring 4, 5 um in from each side
      - 3,215.52 to 3,264.48 at a 1.44 um pitch
 
-The block has 309 signal pins and the two supply pins ``VDD`` and ``VSS`` (r08). The sample input enters at the south
+The block has 309 signal pins and the two supply pins ``VDD`` and ``VSS``. The sample input enters at the south
 edge through the 60 um channel between the fourth and fifth ring memories, so the front end's wires to it must reach that
 channel's mouth.
 
@@ -74,7 +76,7 @@ Supplies
 The block has one supply, ``VDD`` and ``VSS``, with the memories' ``VDD!`` and ``VDDARRAY!`` joined to ``VDD`` inside.
 The supply pins are the TopMetal2 horizontal straps, 2.2 um wide, running the full width of the block. ``VSS`` has 21
 straps with centres at y = 24.94 + 75.6 k um (k = 0 to 20) and ``VDD`` has 20 straps with centres at
-y = 62.74 + 75.6 k um (k = 0 to 19), so the two nets alternate every 37.8 um (r08). The TopMetal1 vertical straps below
+y = 62.74 + 75.6 k um (k = 0 to 19), so the two nets alternate every 37.8 um. The TopMetal1 vertical straps below
 them, 2.2 um wide at the same pitches, end at the north and south edges, where the LEF also gives their ends as pin
 shapes of 2.2 x 1.64 um. Metal5 stripes carry the supply down to the memories and Metal1 rails to the cells.
 
@@ -123,7 +125,8 @@ Clocks
 
 ``clk_core`` (85 MHz, 11.764 ns) and ``clk_fe`` (19.6608 MHz, 50.862 ns) are asynchronous and enter at the west edge. Both
 run at 40 ns in scan shift. The block contains its own trees, and the chip's tree ends at the two clock pins. The clock
-pins load the chip's tree with 47.4 fF on ``clk_core`` and 44.4 fF on ``clk_fe`` at the slow corner (Liberty views, r08).
+pins load the chip's tree with 38.6 fF on ``clk_core`` and 37.6 fF on ``clk_fe`` at the slow corner in both revisions
+(release 1.0's Liberty views; r08's root buffers gave 47.4 and 44.4 fF).
 
 The chip's tree must allow for the block's insertion delay. The table gives the arrival of the rising edge at the block's
 clock pins, measured from its clock port on sign-off's extraction, in functional mode, without the on-chip variation
@@ -329,10 +332,10 @@ For the ECO revision the variables are ``ECO_BUILD``, ``ECO_SIGNOFF_OUT`` and ``
 
    * - File
      - Content
-     - Size (r08)
+     - Size (r12)
    * - ``krabi_rlic.gds``
      - the final layout, a copy of the build's stream
-     - 88.6 MB
+     - 88.5 MB
    * - ``krabi_rlic.lef``
      - abstract with pins, supply pins and obstructions, written by ``write_abstract_lef``
      - 68 kB
@@ -368,7 +371,7 @@ Each view is read back in a session of its own, and ``make views`` fails on any 
 
    * - View
      - Readback
-     - Result (r08)
+     - Result (r12 and eco_r12b)
    * - LEF
      - the kit's technology LEF and the view in OpenROAD, against the final database: size, class, each pin's direction,
        use and shapes, obstructions on Metal1 to TopMetal1, and every pin on the edge, layer, span and in the order of
@@ -377,6 +380,9 @@ Each view is read back in a session of its own, and ``make views`` fails on any 
    * - GDS
      - KLayout, against the LEF view: one top cell, its outline, and each pin label on a shape of that pin
      - pass, 311 labels
+   * - pins
+     - the LEF view's pin centres and pitch in each group of the pin order, and each supply pin's TopMetal2 straps
+     - pass, 309 signal pins, 20 ``VDD`` and 21 ``VSS`` straps
    * - netlist, SDC, SPEF
      - the kit's cell and memory Liberty of the corner, the netlist, its link, the SPEF and the SDC in OpenSTA, in each
        mode at each corner, with every driver that has a load annotated
