@@ -407,5 +407,6 @@ What was not run
   older cell Liberty and misses hold by up to 15 ps at three scan inputs on the kit's; its views are not delivered.
 * No chip-level flow has read the views. The readback is the block's own.
 * The Liberty views carry no power data and have no capture-mode view. The signed-off modes are ``func`` and ``shift``.
-* The LEF view carries no antenna figures. The kit's extra DRC rules passed on r09's GDS (same floorplan, grid and
-  macros as r12); they were not run on r12's GDS or on the ECO's, since a run takes about 3.2 hours.
+* The LEF view carries no antenna figures. The kit's extra DRC rules, which sign-off's release run leaves out at this
+  size, passed on r09's GDS. On both GDS of release 1.0 one part of their deck had not ended, and the other parts
+  found no marker. The density rules were not run.
