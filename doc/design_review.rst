@@ -137,8 +137,7 @@ named by their plusargs. Findings C1 to C7 come from a reading of the routed bas
    * - C4
      - The kit's extra DRC rules had never been run
      - minor
-     - Run with their own output folders on r09's GDS (no marker in any rule set) and on both GDS of release 1.0,
-       where every part but part 4 of the extra deck ended with no marker and part 4 had not ended
+     - Run with their own output folders on r09's GDS and on both GDS of release 1.0, with no marker in any rule set
      - runs r09 and r12 records, release 1.0 record
    * - C5
      - The timing exceptions had no table of the endpoints that each reaches

@@ -46,15 +46,28 @@ extraction.
 The kit's extra DRC rules
 -------------------------
 
-Each layout was checked with its own configuration and output folder, with the main and the extra rule sets:
+Each layout was checked with its own configuration and output folder, with the main and the extra rule sets. The base
+configuration reads ``build/krabi_rlic/6_final.gds``, which is byte for byte r12's release GDS
+(``build/rel10/base/6_final.gds``). The two runs were started side by side at the start of a session, with nothing else
+of the project running beside them but the diagnostics below:
 
 .. code-block:: text
 
-   signoff run signoff/krabi_rlic_drc_extra.toml --only drc --out build/signoff/drc_extra_r12 -j 4
-   signoff run signoff/krabi_rlic_eco_drc_extra.toml -D eco_build=build/rel10/eco --only drc \
-     --out build/signoff/drc_extra_eco_r12b -j 6
+   signoff run signoff/krabi_rlic_drc_extra.toml --only drc --out build/signoff/drc_extra_r12_s2 -j 4
+   PASS  drc          3 of 3 items passed, 11803 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
 
-Each part of the deck is a flat KLayout run on one thread. By the time each part's log gives:
+   signoff run signoff/krabi_rlic_eco_drc_extra.toml -D eco_build=build/rel10/eco --only drc \
+     --out build/signoff/drc_extra_eco_r12b_s2 -j 4
+   PASS  drc          3 of 3 items passed, 11816 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+In each run the deck item reads "ran 862 KLayout rules", the GDS holds every shape and cell of the database, and every
+part's report holds no marker (``drc_violations`` 0). Each part of the deck is a flat KLayout run on one thread. The
+times below are each part's own figure from its log; the first attempt's are from the runs ``drc_extra_r12`` and
+``drc_extra_eco_r12b``, which were stopped with part 4 still running.
 
 .. list-table:: Parts of the deck (s)
    :header-rows: 1
@@ -62,38 +75,89 @@ Each part of the deck is a flat KLayout run on one thread. By the time each part
    * - Part
      - r12
      - eco_r12b
+     - r12, first attempt
+     - eco_r12b, first attempt
    * - front end
+     - 407
+     - 411
      - 608
      - 497
    * - back end
+     - 396
+     - 399
      - 449
      - 447
    * - wells
+     - 460
+     - 470
      - 591
      - 541
    * - extra 0
+     - 6,277
+     - 6,350
      - 7,927
      - 7,194
    * - extra 1
+     - 668
+     - 672
      - 1,065
      - 771
    * - extra 2
+     - 734
+     - 743
      - 1,219
      - 875
    * - extra 3
+     - 751
+     - 781
      - 970
      - 793
    * - extra 4
+     - 10,940
+     - 10,968
      - not ended after 14,000
      - not ended after 10,000
    * - extra 5
+     - 593
+     - 575
      - 781
      - 660
 
-Every part that ended reports no marker on either layout. Part 4 of the extra deck had not ended when this record was
-written, so neither run has a verdict and the item stays open. On r09's GDS no part took over 7,083 s. Here part 4 had run
-for about 14,000 s on r12's GDS and 10,000 s on eco_r12b's, at full use of one core and with its memory steady near
-2.8 GB, and the cause of the longer run was not found.
+Part 4 holds two latch-up rules, LU.c and LU.c1 (an abutted n-well tie, and an abutted substrate tie, may reach at most
+6.00 um beyond a contact), and both found no marker on either layout. Its time comes from the layout's width. The cells
+of a row abut, so that the deck's merged tie layers run the length of the row, broken only by the macros. On r12's
+checked GDS the abutted substrate ties are 120 polygons, 4,840 or 6,460 um long, with up to 22,260 vertices each
+(1,489,812 in all) and 372,333 edges that abut an n-type active area; the abutted n-well ties are 119 polygons of the
+same lengths with 75,324 vertices. The slow step selects the n-type active areas that touch an abutted substrate tie.
+It was timed with a copy of the part's deck that prints each step, on windows of r12's checked GDS of the full height
+and a growing width from the west edge (a diagnostic, not a check):
+
+.. list-table:: The slow step of part 4 against the window's width
+   :header-rows: 1
+
+   * - Width (um)
+     - Step (s)
+     - Whole part (s)
+   * - 320
+     - 16
+     - 34
+   * - 640
+     - 50
+     - 78
+   * - 1,280
+     - 206
+     - 298
+   * - 2,560
+     - 879
+     - 1,144
+   * - 5,120
+     - not ended after 5,700 (stopped)
+     - not ended
+
+The step's time grows with the square of the width or faster. The same copy on the whole of r12's checked GDS had spent
+over 7,000 s in the step when it was stopped, so the step is most of part 4's 10,940 s. The first attempts shared the
+machine with other jobs, and why they had not ended after 14,000 s and 10,000 s was not measured. Run r09's figure of
+7,083 s for its longest part does not say which part that was, and r09's GDS was not rebuilt to time part 4 on it.
 
 Bench
 -----
@@ -203,7 +267,6 @@ revision's database and sign-off extraction named). Their Liberty views give the
 Not run
 -------
 
-* The end of part 4 of the kit's extra deck on both layouts (see above).
 * The density rules, which the configurations leave out.
 * A clean ``make signoff`` of the commits after 39bf12c. They change no input of the layout, but the synthesis key no
   longer hashes all of ``design.json``, so a build folder of an earlier commit runs again from synthesis once.

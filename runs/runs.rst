@@ -164,7 +164,7 @@ Krabi-RLIC runs
    * - release 1.0
      - 39bf12c (layout), later commits (bench)
      - r12 and eco_r12b rebuilt with every recorded figure equal; SIGNOFF PASS (30 and 31) and --release PASS on the
-       bench of twelve runs; the kit's extra DRC rules clean in every part that ended, part 4 not ended on either
+       bench of twelve runs; the kit's extra DRC rules clean on both
      - +0.090 / +0.018
      - 0.000
      - +0.012 / +0.021 fast
