@@ -55,14 +55,29 @@ module krabi_rlic #(
   assign scan_fe_out = 1'b0;
 
   // core reset
+  // The core reset asserts at a clock edge, so the memories' inputs never change between edges and their contents
+  // are kept. The port handshakes drop at once through a second synchronizer and leave reset with the core.
   logic rst_n;
+  logic rst_async_n;
+  logic rst_port_n;
 
-  rlic_reset_sync u_core_reset (
+  rlic_reset_sync #(
+    .SYNC_ASSERT(1'b1)
+  ) u_core_reset (
     .clk(clk_core),
     .rst_n(rst_core_n),
     .test_mode(test_mode),
     .rst_sync_n(rst_n)
   );
+
+  rlic_reset_sync u_port_reset (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .test_mode(test_mode),
+    .rst_sync_n(rst_async_n)
+  );
+
+  assign rst_port_n = rst_n & rst_async_n;
 
   // ingress to arbiter
   logic        wr_valid;
@@ -83,6 +98,7 @@ module krabi_rlic #(
 
   // parser to ingress
   logic        timing_valid;
+  logic        timing_ready;
   logic [7:0]  timing_tag;
   logic [2:0]  timing_ring;
   logic [41:0] timing_long_code;
@@ -207,6 +223,7 @@ module krabi_rlic #(
     .fill_abort(fill_abort),
     .fill_abort_ring(fill_abort_ring),
     .timing_valid(timing_valid),
+    .timing_ready(timing_ready),
     .timing_tag(timing_tag),
     .timing_ring(timing_ring),
     .timing_long_code(timing_long_code),
@@ -223,6 +240,7 @@ module krabi_rlic #(
   ) u_parser (
     .clk(clk_core),
     .rst_n(rst_n),
+    .rst_port_n(rst_port_n),
     .scan_en(scan_en),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
@@ -253,6 +271,7 @@ module krabi_rlic #(
     .head_fate(head_fate),
     .head_pop(head_pop),
     .timing_valid(timing_valid),
+    .timing_ready(timing_ready),
     .timing_tag(timing_tag),
     .timing_ring(timing_ring),
     .timing_long_code(timing_long_code),
@@ -270,6 +289,7 @@ module krabi_rlic #(
   ) u_arbiter (
     .clk(clk_core),
     .rst_n(rst_n),
+    .rst_port_n(rst_port_n),
     .wr_valid(wr_valid),
     .wr_ring(wr_ring),
     .wr_addr(wr_addr),
@@ -430,6 +450,7 @@ module krabi_rlic #(
   ) u_sym_stage (
     .clk(clk_core),
     .rst_n(rst_n),
+    .rst_port_n(rst_port_n),
     .sym_valid(sym_valid),
     .sym_ready(sym_ready),
     .sym_data(sym_data),
@@ -461,7 +482,7 @@ module krabi_rlic #(
     .SOURCES(SOURCES)
   ) u_status (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(rst_port_n),
     .src_valid(source_valid),
     .src_ready(source_ready),
     .src_data(source_data),

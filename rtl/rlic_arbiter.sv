@@ -5,6 +5,7 @@ module rlic_arbiter
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          rst_port_n,
 
   input  logic                          wr_valid,
   input  logic [2:0]                    wr_ring,
@@ -107,7 +108,8 @@ module rlic_arbiter
       slot_start_hit[ring] = slot_start && int'(slot_ring) == ring;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // registers behind the ring memories' inputs are cleared at a clock edge
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_filling <= '0;
       mem_ready <= '0;
@@ -330,7 +332,7 @@ module rlic_arbiter
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       owner_lane <= '0;
       owner_reest <= '0;
@@ -387,13 +389,12 @@ module rlic_arbiter
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       dm_head_valid <= 1'b0;
       dm_head_addr <= '0;
       dm_next_valid <= 1'b0;
       dm_next_addr <= '0;
-      dm_req_ready <= 1'b0;
     end else begin
       dm_head_valid <= dm_head_valid_next;
       dm_next_valid <= dm_next_valid_next;
@@ -401,8 +402,14 @@ module rlic_arbiter
         dm_head_addr <= dm_next_valid ? dm_next_addr : dm_req_addr;
       if (!dm_head_free && !dm_next_valid)
         dm_next_addr <= dm_req_addr;
-      dm_req_ready <= !(dm_head_valid_next && dm_next_valid_next);
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n)
+      dm_req_ready <= 1'b0;
+    else
+      dm_req_ready <= !(dm_head_valid_next && dm_next_valid_next);
   end
 
   // grants on each ring memory: ingress, owning lane, demodulator, re-estimator
@@ -481,8 +488,8 @@ module rlic_arbiter
   logic       dm_capture_valid;
   logic [2:0] dm_capture_ring;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
       dm_read_valid <= 1'b0;
       dm_read_ring <= '0;
       dm_capture_valid <= 1'b0;

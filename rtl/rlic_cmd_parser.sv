@@ -5,6 +5,7 @@ module rlic_cmd_parser
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          rst_port_n,
   input  logic                          scan_en,
 
   input  logic                          cmd_valid,
@@ -42,6 +43,7 @@ module rlic_cmd_parser
   input  logic                          head_pop,
 
   output logic                          timing_valid,
+  input  logic                          timing_ready,
   output logic [7:0]                    timing_tag,
   output logic [2:0]                    timing_ring,
   output logic [41:0]                   timing_long_code,
@@ -79,7 +81,8 @@ module rlic_cmd_parser
   assign accept = cmd_valid && cmd_ready;
   assign main_free = !main_valid || consume;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The context memory's inputs come from these registers, so their clear waits for a clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       main_data <= '0;
@@ -87,7 +90,6 @@ module rlic_cmd_parser
       skid_valid <= 1'b0;
       skid_data <= '0;
       skid_last <= 1'b0;
-      cmd_ready <= 1'b0;
     end else begin
       if (main_free) begin
         if (skid_valid) begin
@@ -105,8 +107,14 @@ module rlic_cmd_parser
         skid_data <= cmd_data;
         skid_last <= cmd_last;
       end
-      cmd_ready <= main_free || (!skid_valid && !accept);
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n)
+      cmd_ready <= 1'b0;
+    else
+      cmd_ready <= main_free || (!skid_valid && !accept);
   end
 
   // pass queue, head in entry 0
@@ -342,7 +350,7 @@ module rlic_cmd_parser
           end
           KIND_TIMING: begin
             fire_timing = main_last;
-            consume = 1'b1;
+            consume = !main_last || timing_ready;
           end
           default: begin
             refuse = main_last;
@@ -353,7 +361,7 @@ module rlic_cmd_parser
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet <= 1'b0;
       packet_kind <= KIND_DISCARD;
@@ -391,7 +399,7 @@ module rlic_cmd_parser
   end
 
   // refusals, reason 3
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sts_valid <= 1'b0;
       sts_data <= '0;

@@ -31,6 +31,7 @@ module rlic_ingress
   output logic [2:0]  fill_abort_ring,
 
   input  logic        timing_valid,
+  output logic        timing_ready,
   input  logic [7:0]  timing_tag,
   input  logic [2:0]  timing_ring,
   input  logic [41:0] timing_long_code,
@@ -153,7 +154,9 @@ module rlic_ingress
   logic fe_running;
   logic core_clear;
 
-  rlic_reset_sync u_core_reset_sync (
+  rlic_reset_sync #(
+    .SYNC_ASSERT(1'b1)
+  ) u_core_reset_sync (
     .clk(clk_core),
     .rst_n(rst_core_n),
     .test_mode(test_mode),
@@ -356,7 +359,8 @@ module rlic_ingress
 
   // ring memory writes
 
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  // ring memory inputs, cleared at a clock edge
+  always_ff @(posedge clk_core) begin
     if (!core_reset_n)
       wr_valid <= 1'b0;
     else
@@ -375,7 +379,7 @@ module rlic_ingress
 
   // ring advance
 
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       slot_start <= 1'b0;
       slot_ring <= '0;
@@ -407,8 +411,11 @@ module rlic_ingress
   assign fill_abort_ring = slot_ring;
 
   // status events, kept in order and never waited for by the sample path
+  // An echo keeps the states its command gave, since the slot registers move on at the next slot start.
 
-  logic [12:0] event_queue [EVENT_DEPTH];
+  localparam int EVENT_BITS = 87;
+
+  logic [EVENT_BITS-1:0] event_queue [EVENT_DEPTH];
   logic [1:0]  event_head;
   logic [1:0]  event_tail;
   logic [2:0]  event_count;
@@ -418,38 +425,44 @@ module rlic_ingress
   logic        slot_push;
   logic        reset_push;
   logic        first_push;
-  logic [12:0] first_event;
+  logic [EVENT_BITS-1:0] first_event;
   logic        second_push;
-  logic [12:0] second_event;
-  logic        first_write;
-  logic        second_write;
+  logic [EVENT_BITS-1:0] second_event;
   logic [1:0]  second_index;
+  logic [3:0]  event_claims;
   logic        sts_load;
   logic        event_pop;
   logic [1:0]  head_kind;
   logic [7:0]  head_tag;
   logic [2:0]  head_ring;
+  logic [41:0] head_long_code;
+  logic [15:0] head_pn_q;
+  logic [15:0] head_pn_i;
+
+  // A waiting command holds an entry for its echo or refusal, and the reset word holds one while it is pending. A
+  // command is taken only while its refusal would also fit, counting the one still on its way.
+  assign event_claims = {1'b0, event_count} + {3'd0, waiting} + {3'd0, reset_pending} + {3'd0, timing_valid};
+  assign timing_ready = event_claims < 4'(EVENT_DEPTH);
 
   assign slot_push = slot_event & waiting & !core_clear;
-  assign reset_push = reset_pending & !core_clear & !slot_push;
+  assign reset_push = reset_pending & !core_clear & !slot_push & !timing_valid
+                      & ({1'b0, event_count} + {3'd0, waiting} < 4'(EVENT_DEPTH));
   assign first_push = slot_push | reset_push;
-  assign first_event = reset_push ? {EVENT_RESET, 11'd0} : {apply_timing ? EVENT_ECHO : EVENT_REFUSAL, waiting_tag, waiting_ring};
+  assign first_event = reset_push ? {EVENT_RESET, 85'd0}
+                                  : {apply_timing ? EVENT_ECHO : EVENT_REFUSAL, waiting_tag, waiting_ring,
+                                     waiting_long_code, waiting_pn_q, waiting_pn_i};
   assign second_push = timing_refuse;
-  assign second_event = {EVENT_REFUSAL, timing_tag, timing_ring};
-
-  // an event that finds the queue full is lost
-  assign first_write = first_push && event_count != 3'd4;
-  assign second_write = second_push && event_count + {2'd0, first_write} != 3'd4;
-  assign second_index = event_tail + {1'b0, first_write};
+  assign second_event = {EVENT_REFUSAL, timing_tag, timing_ring, 74'd0};
+  assign second_index = event_tail + {1'b0, first_push};
 
   assign sts_load = !sts_valid | sts_ready;
-  assign event_pop = sts_load && !echo_second && event_count != 3'd0;
-  assign {head_kind, head_tag, head_ring} = event_queue[event_head];
+  assign {head_kind, head_tag, head_ring, head_long_code, head_pn_q, head_pn_i} = event_queue[event_head];
+  assign event_pop = sts_load && event_count != 3'd0 && (echo_second || head_kind != EVENT_ECHO);
 
   always_ff @(posedge clk_core) begin
-    if (first_write)
+    if (first_push)
       event_queue[event_tail] <= first_event;
-    if (second_write)
+    if (second_push)
       event_queue[second_index] <= second_event;
   end
 
@@ -460,18 +473,18 @@ module rlic_ingress
       event_count <= '0;
       reset_pending <= 1'b1;
     end else begin
-      event_tail <= event_tail + {1'b0, first_write} + {1'b0, second_write};
-      event_count <= event_count + {2'd0, first_write} + {2'd0, second_write} - {2'd0, event_pop};
+      event_tail <= event_tail + {1'b0, first_push} + {1'b0, second_push};
+      event_count <= event_count + {2'd0, first_push} + {2'd0, second_push} - {2'd0, event_pop};
       if (event_pop)
         event_head <= event_head + 2'd1;
       if (core_clear)
         reset_pending <= 1'b1;
-      else if (reset_push && first_write)
+      else if (reset_push)
         reset_pending <= 1'b0;
     end
   end
 
-  // status words
+  // status words, an echo leaving the queue after its second word
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -482,14 +495,14 @@ module rlic_ingress
     end else if (sts_load) begin
       if (echo_second) begin
         sts_valid <= 1'b1;
-        sts_data <= {22'd0, slot_long_code};
+        sts_data <= {22'd0, head_long_code};
         sts_last <= 1'b1;
         echo_second <= 1'b0;
       end else if (event_count != 3'd0) begin
         sts_valid <= 1'b1;
         case (head_kind)
           EVENT_ECHO: begin
-            sts_data <= {STS_TIMING_ECHO, head_tag, 6'd0, head_ring, 11'd0, slot_pn_q, slot_pn_i};
+            sts_data <= {STS_TIMING_ECHO, head_tag, 6'd0, head_ring, 11'd0, head_pn_q, head_pn_i};
             sts_last <= 1'b0;
             echo_second <= 1'b1;
           end

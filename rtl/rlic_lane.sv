@@ -273,7 +273,8 @@ module rlic_lane #(
   assign read_issue = s0_valid && (frame_phase == 3'd4) && !fence;
   assign write_issue = valid_pipe[7] && (frame_phase == 3'd7) && !fence;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // requests to the memories are cleared at a clock edge
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_read <= 1'b0;
       mem_write <= 1'b0;
@@ -302,7 +303,7 @@ module rlic_lane #(
   assign ctx_grant = ctx_req && ctx_gnt;
   assign ctx_loaded_next = !ctx_loaded_sent && ((ctx_grant && (ctx_addr[2:0] == LAST_CONTEXT_WORD)) || pass_end);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctx_req <= 1'b0;
       ctx_addr <= '0;
@@ -395,7 +396,7 @@ module rlic_lane #(
   assign symbol_in_range = (symbol_fetch_slot != 6'd0) && (symbol_fetch_slot <= 6'd32);
   assign symbol_swap = forward_step && (generator_position[7:0] == 8'hff);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sym_req <= 1'b0;
       sym_addr <= '0;

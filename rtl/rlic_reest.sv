@@ -140,7 +140,8 @@ module rlic_reest
   assign pipeline_empty = mem_return == 2'd0 && !word_valid && !sum_valid;
   assign sts_load = !sts_valid | sts_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the ring and context requests are cleared at a clock edge
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_state <= PASS_IDLE;
       busy <= 1'b0;

@@ -5,6 +5,7 @@ module rlic_sym_stage
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      rst_port_n,
 
   input  logic                      sym_valid,
   output logic                      sym_ready,
@@ -197,16 +198,22 @@ module rlic_sym_stage
       ready_next = 1'b0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n)
       sym_ready <= 1'b0;
+    else
+      sym_ready <= ready_next;
+  end
+
+  // the symbol memory's inputs come from these registers, so their clear waits for a clock edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       stream_state <= STREAM_HEADER;
       packet_region <= '0;
       word_count <= '0;
       pending_valid <= 1'b0;
       pending_last <= 1'b0;
     end else begin
-      sym_ready <= ready_next;
       stream_state <= stream_state_next;
       word_count <= word_count_next;
       pending_valid <= pending_valid_next;
