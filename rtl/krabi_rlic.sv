@@ -63,14 +63,14 @@ module krabi_rlic #(
 
   rlic_reset_sync #(
     .SYNC_ASSERT(1'b1)
-  ) u_core_reset (
+  ) u_core_reset_sync (
     .clk(clk_core),
     .rst_n(rst_core_n),
     .test_mode(test_mode),
     .rst_sync_n(rst_n)
   );
 
-  rlic_reset_sync u_port_reset (
+  rlic_reset_sync u_port_reset_sync (
     .clk(clk_core),
     .rst_n(rst_core_n),
     .test_mode(test_mode),
