@@ -1021,6 +1021,15 @@ module krabi_rlic_tb;
       fail($sformatf("%s: expected type %0d user %0d ring %0d, got %s", what, kind, user, ring, describe_packet(index)));
   endtask
 
+  task automatic check_echo(input int index, input int ring, input int set, input string what);
+    check_header(index, STS_ECHO, 0, ring, what);
+    if (packet_word[index][0][31:0] !== stimulus[TIMING_BASE + 2 * set][31:0]
+        || packet_word[index][1][41:0] !== stimulus[TIMING_BASE + 2 * set + 1][41:0])
+      fail($sformatf("%s: echo %016h %016h, expected PQ and PI %08h and long code %011h", what, packet_word[index][0],
+                     packet_word[index][1], stimulus[TIMING_BASE + 2 * set][31:0],
+                     stimulus[TIMING_BASE + 2 * set + 1][41:0]));
+  endtask
+
   task automatic expect_body();
     int index;
     int cycles;
@@ -1057,12 +1066,7 @@ module krabi_rlic_tb;
       end
       EXPECT_ECHO: begin
         wait_packet(MATCH_TAG, expect_tag, 3 * 141667, what, index);
-        check_header(index, STS_ECHO, 0, expect_ring, what);
-        if (packet_word[index][0][31:0] !== stimulus[TIMING_BASE + 2 * expect_value][31:0]
-            || packet_word[index][1][41:0] !== stimulus[TIMING_BASE + 2 * expect_value + 1][41:0])
-          fail($sformatf("%s: echo %016h %016h, expected PQ and PI %08h and long code %011h", what,
-                         packet_word[index][0], packet_word[index][1], stimulus[TIMING_BASE + 2 * expect_value][31:0],
-                         stimulus[TIMING_BASE + 2 * expect_value + 1][41:0]));
+        check_echo(index, expect_ring, expect_value, what);
         note($sformatf("check %s echoed with the states sent", what));
       end
       EXPECT_ESTIMATES: begin
@@ -1850,6 +1854,105 @@ module krabi_rlic_tb;
     check_source(0, FORMULA, 161, 0, SLOT_CHIPS, "slot sent at the nominal rate after the overflow");
   endtask
 
+  // Refused timing commands wait at the held status link ahead of the echo of ring, which then waits while the
+  // slots of ring, ring + 1 and ring + 2 start. Two refusals ahead hold the echo's second word back, three hold both
+  // words. With reload, a timing command for ring + 1 is accepted after the first slot start and loads at the second.
+  task automatic held_echoes(input int ring, input int ahead, input logic [31:0] first_set, input bit reload,
+                             input logic [31:0] second_set);
+    int refused [3];
+    int first_tag;
+    int second_tag;
+    int descriptor;
+    send_timing(ring, first_set, first_tag);
+    sts_hold = 1'b1;
+    for (int i = 0; i < ahead; i++)
+      send_timing((ring + 4) % 8, "sl0 ", refused[i]);
+    wait_core(20);
+
+    for (int slot = 0; slot < 3; slot++) begin
+      descriptor = fe_push(FORMULA, 190 + 4 * ahead + slot, 1'b0, 2);
+      wait_started(descriptor);
+      if (slot == 0 && reload)
+        send_timing((ring + 1) % 8, second_set, second_tag);
+    end
+    sts_hold = 1'b0;
+
+    for (int i = 0; i < ahead; i++)
+      expect_refused(refused[i], 0, (ring + 4) % 8, 4,
+                     $sformatf("timing for ring %0d, refusal %0d of %0d ahead of an echo", (ring + 4) % 8, i + 1, ahead));
+    expect_echo(first_tag, ring, first_set);
+    if (reload)
+      expect_echo(second_tag, (ring + 1) % 8, second_set);
+    note($sformatf("check echo of ring %0d behind %0d held refusals, across three slot starts%s: the states of its own command",
+                   ring, ahead, reload ? " and a later command's load" : ""));
+  endtask
+
+  localparam int FLOOD_COMMANDS = 14;
+  localparam int FLOOD_HOLD = 3000;
+
+  int flood_tags [FLOOD_COMMANDS];
+  bit flood_sent;
+
+  function automatic int flood_ring(input int ring, input int index);
+    return (ring + 2 + index % 6) % 8;
+  endfunction
+
+  task automatic flood_commands(input int ring);
+    for (int i = 0; i < FLOOD_COMMANDS; i++)
+      send_timing(flood_ring(ring, i), "sl0 ", flood_tags[i]);
+    flood_sent = 1'b1;
+  endtask
+
+  // More refused timing commands than the ingress can hold are sent while the status link is held, and a slot start
+  // queues an echo in the middle of the hold. The commands name neither ring nor the memory after it.
+  task automatic refusal_flood(input int ring);
+    int echo_tag;
+    int index;
+    longint release_at;
+    longint ready_low;
+    string what;
+    send_timing(ring, "sl5 ", echo_tag);
+    sts_hold = 1'b1;
+    flood_sent = 1'b0;
+    fork
+      flood_commands(ring);
+    join_none
+    release_at = cycle + FLOOD_HOLD;
+    ready_low = 0;
+    while (cycle < release_at) begin
+      @(negedge clk_core);
+      if (cmd_valid && !cmd_ready)
+        ready_low++;
+      if (cycle == release_at - FLOOD_HOLD / 2)
+        void'(fe_push(FORMULA, 205, 1'b0, 2));
+    end
+    sts_hold = 1'b0;
+
+    while (!flood_sent) begin
+      if (cycle > release_at + 2000)
+        fail($sformatf("%0d refused timing commands not all taken within 2000 cycles of the status link's release",
+                       FLOOD_COMMANDS));
+      @(posedge clk_core);
+    end
+    for (int i = 0; i < FLOOD_COMMANDS; i++)
+      expect_refused(flood_tags[i], 0, flood_ring(ring, i), 4,
+                     $sformatf("timing tag %0d for ring %0d, command %0d of %0d sent with the status link held",
+                               flood_tags[i], flood_ring(ring, i), i + 1, FLOOD_COMMANDS));
+    for (int i = 1; i < FLOOD_COMMANDS; i++)
+      if (packet_index_of(flood_tags[i - 1]) > packet_index_of(flood_tags[i]))
+        fail($sformatf("refusal of timing tag %0d came before that of tag %0d, which was sent earlier", flood_tags[i],
+                       flood_tags[i - 1]));
+    what = $sformatf("timing tag %0d (ring %0d, states 'sl5'), whose slot started while the status link was held", echo_tag,
+                     ring);
+    wait_packet(MATCH_TAG, echo_tag, 200, what, index);
+    check_echo(index, ring, timing_set("sl5 "), what);
+    if (ready_low == 0)
+      fail($sformatf("cmd_ready never fell while %0d refused timing commands waited for the held status link",
+                     FLOOD_COMMANDS));
+    note($sformatf("check %0d refused timing commands sent with the status link held %0d cycles: each refused in order with reason 4, cmd_ready low in %0d cycles, the echo queued meanwhile kept",
+                   FLOOD_COMMANDS, FLOOD_HOLD, ready_low));
+  endtask
+
   task automatic test_timing();
     int tags [16];
     int descriptor;
@@ -1946,6 +2049,17 @@ module krabi_rlic_tb;
 
     fifo_overflow();
     expect_quiet("after the FIFO overflow");
+
+    // the overflow has left ring 1 filling
+    note("timing echoes held at the status link across slot starts and a later command's load");
+    held_echoes(2, 2, "pnB ", 1'b0, "    ");
+    expect_quiet("after the echo held across two slot starts");
+    held_echoes(5, 3, "pnA ", 1'b1, "junk");
+    expect_quiet("after the echoes held across a later command's load");
+
+    note("refused timing commands and an echo sent while the status link is held");
+    refusal_flood(0);
+    expect_quiet("after the refused timing commands");
   endtask
 
   // test=fence
@@ -2661,6 +2775,98 @@ module krabi_rlic_tb;
     held_symbols_done = 1'b1;
   endtask
 
+  // rst_core_n inside a context write
+
+  localparam int CUT_USER = 37;
+
+  bit cut_write_done;
+  bit cut_symbols_done;
+
+  task automatic cut_context_write();
+    bit aborted;
+    cut_write_done = 1'b0;
+    cmd_send(9, aborted);
+    cut_write_done = 1'b1;
+  endtask
+
+  // A data word is written at one of the first two rising edges after it crosses the link. rst_core_n falls 0.5 ns
+  // before the edge that offset names, inside the context memory's setup window.
+  task automatic reset_in_context_write(input int word, input int offset);
+    int tag;
+    realtime planned;
+    string what;
+    what = $sformatf("rst_core_n 0.5 ns before rising edge %0d after word %0d of a context write of user %0d crossed the link",
+                     offset, word, CUT_USER);
+    tag = new_tag();
+    cmd_words[0] = header(OP_CONTEXT, tag, CUT_USER, 0, 0, 0);
+    for (int i = 0; i < 8; i++)
+      cmd_words[1 + i] = stimulus[CONTEXT_BASE + 8 * context_entry("S   ") + i];
+    foreach (cmd_word_cycle[i])
+      cmd_word_cycle[i] = 0;
+    fork
+      cut_context_write();
+    join_none
+    do
+      drive_point();
+    while (cmd_word_cycle[1 + word] == 0);
+    if (cycle != cmd_word_cycle[1 + word])
+      fail($sformatf("%s: the word crossed in cycle %0d, seen only in cycle %0d", what, cmd_word_cycle[1 + word], cycle));
+
+    planned = core_edge_time + real'(offset) * core_period - 0.5;
+    #(planned - $realtime);
+    assert_reset(RESET_CORE);
+    if ($realtime - planned > 0.01)
+      fail($sformatf("%s: asserted %0.3f ns late", what, $realtime - planned));
+    #(reset_min_ns);
+    release_reset(RESET_CORE);
+    expect_ingress_reset(what);
+    while (!cut_write_done)
+      @(posedge clk_core);
+  endtask
+
+  // The addresses of users A (5), C (33) and F (0) take only bits of user 37's, so a write whose address mixes old and
+  // cleared bits could land in their contexts.
+  task automatic cut_context_writes();
+    int tags [3];
+    int first;
+    int descriptor;
+    int words [3];
+    words = '{0, 3, 7};
+    note($sformatf("rst_core_n 0.5 ns before a rising edge in a context write of user %0d, at words 0, 3 and 7", CUT_USER));
+    send_context("F   ");
+    foreach (words[i])
+      for (int offset = 1; offset <= 2; offset++)
+        reset_in_context_write(words[i], offset);
+
+    note("the contexts of users A, C and F, written before the cut writes, still give the model's residuals");
+    cut_symbols_done = 1'b0;
+    fork
+      begin
+        send_symbols("A   ");
+        send_symbols("C   ");
+        send_symbols("F   ");
+        cut_symbols_done = 1'b1;
+      end
+    join_none
+    first = fe_pushed;
+    start_subframe_zero(2);
+    descriptor = fe_push(FORMULA, 84, 1'b0, 64);
+    wait_started(first + 1);
+    while (!cut_symbols_done)
+      @(posedge clk_core);
+    send_cancel("A   ", 0, 1'b1, tags[0]);
+    send_cancel("C   ", 0, 1'b1, tags[1]);
+    wait_started(descriptor);
+    send_cancel("F   ", 1, 1'b1, tags[2]);
+    expect_done(tags[0], "A   ", 0);
+    expect_done(tags[1], "C   ", 0);
+    expect_done(tags[2], "F   ", 1);
+    read_ring(0);
+    check_image(0, "k0AC");
+    read_ring(1);
+    check_image(1, "k1F ");
+  endtask
+
   task automatic test_reset_core();
     int tags [12];
     int descriptor;
@@ -2747,6 +2953,9 @@ module krabi_rlic_tb;
     while (cycle < tag_accept_cycle[tags[0]] + 2 * PASS_LIMIT)
       @(posedge clk_core);
     expect_quiet("after rst_core_n (no status of a pass or refusal from before it)");
+
+    cut_context_writes();
+    expect_quiet("after the context writes cut by rst_core_n");
 
     note("R4: rst_core_n at its minimum length across one sample's transfer");
     reset_sweep(RESET_CORE, 40);

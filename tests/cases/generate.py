@@ -355,6 +355,14 @@ def run_reset_core(stimulus):
     run.load(0)
     run.cancel(0, "C")
     run.image("k0C", 0)
+    # after the context writes of user 37 cut by rst_core_n
+    run.load(0)
+    run.load(1)
+    run.cancel(0, "A")
+    run.cancel(0, "C")
+    run.image("k0AC", 0)
+    run.cancel(1, "F")
+    run.image("k1F", 1)
     return run
 
 
