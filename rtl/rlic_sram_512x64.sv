@@ -8,6 +8,12 @@ module rlic_sram_512x64 (
   output logic [63:0] dout
 );
 
+  // The inputs may change only at a rising edge of clk. A change while it is low would fall in the macro's setup
+  // and hold window, as an asynchronous clear in mid-cycle would.
+  always @(men or wen or ren or addr or din)
+    assert (clk || $realtime == 0.0)
+      else $error("memory inputs changed while clk was low: men %b wen %b addr %0d", men, wen, addr);
+
   // whole-word writes only, BIST port parked, A_DLY high as the datasheet recommends
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK(clk),
