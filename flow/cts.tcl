@@ -235,6 +235,8 @@ proc slow_clock_pins {target nets} {
   return $slow_nets
 }
 
+# A group holds at most eight pins, the cells' fanout limit, so that a
+# buffer for a net's whole load splits it rather than repeating it.
 proc pin_groups {iterms reach} {
   set groups {}
   foreach iterm $iterms {
@@ -242,7 +244,7 @@ proc pin_groups {iterms reach} {
     set placed 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
       lassign [lindex $groups $index] x y members
-      if {abs($x - [$box xCenter]) + abs($y - [$box yCenter]) <= $reach} {
+      if {[llength $members] < 8 && abs($x - [$box xCenter]) + abs($y - [$box yCenter]) <= $reach} {
         lappend members $iterm
         set count [llength $members]
         set x [expr {$x + ([$box xCenter] - $x) / $count}]
@@ -287,16 +289,13 @@ proc repair_clock_slew {target nets tag} {
       }
       set source_x [expr {([$source xMin] + [$source xMax]) / 2}]
       set source_y [expr {([$source yMin] + [$source yMax]) / 2}]
+      # Buffers go in through the database, since the resizer's insert_buffer
+      # stops with EST-0104 once tune_memory_clocks has rewired the tree.
       foreach group [pin_groups $loads $reach] {
         lassign $group x y members
-        set pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-        set name clock_slew_${tag}_${round}_$index
-        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
-          -location [list [ord::dbu_to_microns [expr {($source_x + $x) / 2}]] [ord::dbu_to_microns [expr {($source_y + $y) / 2}]]] \
-          -buffer_name ${name}_buffer -net_name ${name}_net
-        set new_net [[lindex $members 0] getNet]
-        $new_net setSigType CLOCK
-        lappend nets $new_net
+        set buffer [buffer_loads $members sg13g2_buf_16 clock_slew_${tag}_${round}_$index \
+          [expr {($source_x + $x) / 2}] [expr {($source_y + $y) / 2}]]
+        lappend nets [[$buffer findITerm X] getNet]
         incr index
       }
     }

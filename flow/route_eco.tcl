@@ -357,22 +357,6 @@ proc tree_nets {} {
 # A buffer in front of some loads of a net, by odb alone: the timer's
 # extracted parasitics stay readable (the resizer's insert_buffer stops on
 # them with EST-0104), and the new net is estimated before the next reading.
-proc buffer_loads {iterms master name x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
-  [$buffer findITerm X] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
 proc repair_clock_slew_on_extraction {round} {
   set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set index 0
