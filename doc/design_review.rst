@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by reviewers 
 the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second review of the
 plan followed, again by reading alone. Each finding below held for the plan as it then stood. The table gives the failing
 case, its severity, the fix now in the Krabi-RLIC plan and interface, and the test or run that covers it. Bench runs are
-named by their plusargs. Findings C1 to C7 come from a reading of the routed base of run r08.
+named by their plusargs. Findings C1 to C7 come from a reading of the routed base of run r08, and D1 to D3 from a reading
+of the RTL of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +156,26 @@ named by their plusargs. Findings C1 to C7 come from a reading of the routed bas
      - minor
      - Each run record from r09 on shows sign-off's worst setup and hold path in each mode and corner
      - ``scripts/signoff_paths.py``, run r09 record
+   * - D1
+     - A timing echo that waits for the status link across a slot start reports the slot registers' states, stepped by
+       the chips since or replaced by a later timing command's
+     - serious
+     - Each entry of the ingress's status queue keeps its command's states, and an echo leaves the queue after its
+       second word
+     - bench ``test=timing`` (echoes held across three slot starts and across a later command's load)
+   * - D2
+     - Timing commands refused while the status link is held overflow the ingress's four-entry status queue, and the
+       refusals beyond it are lost
+     - serious
+     - The last word of a timing command waits while the queue has no room for its status word. One entry is kept for
+       a waiting command's echo and one for a pending ingress reset word, so no status word is dropped
+     - bench ``test=timing`` (fourteen refusals and an echo behind a held status link)
+   * - D3
+     - ``rst_core_n`` asserted between clock edges clears the registers that drive a memory's enable, write enable,
+       address and data inside the macro's setup and hold window, so a context write in progress can land on another
+       user's context
+     - serious
+     - The core reset asserts at a rising edge of ``clk_core`` through its synchronizer, and the registers behind every
+       memory's inputs clear synchronously. The port handshakes drop at once through a second synchronizer
+     - bench ``test=reset_core`` (six resets inside a context write) with the memory wrappers' assertion that their
+       inputs change only at a rising edge, ``test=reset_both``, ``test=reset_release``

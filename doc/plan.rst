@@ -137,7 +137,12 @@ The two clocks are asynchronous. The only crossings are the ingress FIFO, whose 
 ``rlic_sync``, the front-end reset into the core half of the ingress, and the reset synchronizers. The write pointer
 takes three stages into ``clk_core`` and the front-end reset two, so the core half is cleared one cycle before it can see
 a cleared pointer. Each domain has its own asynchronous reset, released through ``rlic_reset_sync``, which is bypassed in
-test mode so that scan controls the resets.
+test mode so that scan controls the resets. In ``clk_core`` the reset also asserts through its synchronizer. The core
+registers clear after the second rising edge that follows the fall of ``rst_core_n``, and the registers that drive a
+memory's enable, write enable, address or data clear synchronously at the third, so a memory's inputs never change
+between edges and its contents are kept. The port handshakes
+(``cmd_ready``, ``sym_ready``, ``dm_req_ready``, ``sts_valid``, ``dm_rsp_valid``) and the status merger clear at once
+through a second synchronizer, whose release waits for the first.
 
 .. list-table::
    :header-rows: 1
