@@ -253,9 +253,12 @@ Timing command
 A timing command names the ring memory whose slot will start with the given states. It is accepted when that memory is
 the one that the next slot start will fill, that is the memory after the filling one, or memory 0 after an ingress reset.
 Otherwise it is refused with reason 4, which also covers a slot that has already started and a command sent while the
-front-end reset is in effect. An accepted command waits until that slot starts. The ingress then loads the states, marks
-the code states valid, and sends the timing echo. A second accepted timing command replaces a waiting one. A waiting
-command is discarded by an ingress reset, and is refused with reason 4 if the next slot starts in another memory.
+front-end reset is in effect. The ingress judges the command at the second rising edge of ``clk_core`` after the edge
+that takes its last word, against every slot start whose memory is filling by the edge after that. An accepted command
+waits until that slot starts. The ingress then loads the states, marks the code states valid, and sends the timing echo.
+A second accepted timing command replaces a waiting one, and the replaced command gets no status word. A waiting command
+is discarded without a status word by an ingress reset, and is refused with reason 4 if the next slot starts in another
+memory.
 
 The code states become invalid at an ingress reset, at a dropped sample, and at a slot start after a slot that did not
 have exactly 2,048 chips. Slots that start while they are invalid never become ready.
@@ -313,10 +316,13 @@ The symbol memory has four regions. A header is accepted when a region is free a
 packet for U waits until the first is released. Data words are accepted in the cycles in which ``sym_ready`` is high. The
 region becomes valid for U when its last word has been written. A packet whose ``sym_last`` comes early, or is missing on
 the 256th data word, frees its region, discards words up to ``sym_last`` and is refused on the status link with reason 6
-and the user in its user field.
+and the user in its user field. ``sym_ready`` stays low until that refusal enters the status link's output buffer, so a
+stalled status link holds the next header, or the words still to be discarded, and stalls the decoder.
 
 A region is released by a cancel with the release bit when that cancel ends, whether done, fenced or refused, and once no
-running pass reads the region. A released region is free for the next header.
+running pass reads the region. Only a region that is valid for the user when the cancel ends is released. A packet of
+the user that is still being written is kept, and a later cancel uses it. A released region is free for the next header
+(see Latencies).
 
 Passes
 ------
@@ -329,7 +335,8 @@ marked fenced.
 The queue issues its head in order.
 
 * A head marked refused or fenced leaves the queue at once, with its status word.
-* A cancel whose user holds no valid region leaves with a refusal, reason 2.
+* A cancel whose user holds no valid region when it could issue, that is with a lane free and no other pass owning its
+  ring memory, leaves with a refusal, reason 2. Until then it holds the queue, which can take a whole pass.
 * A cancel issues to a free lane, and a re-estimate to the re-estimator, once no other pass owns its ring memory.
   The pass owns that memory until it ends.
 * A head that cannot issue waits, and so does every command behind it.
@@ -350,8 +357,9 @@ slot start.
 * A pass that has made its last access before the fence arrives reports done, and a later fence is ignored.
 * A queue head whose memory starts filling leaves the queue fenced instead of issuing, and so does a command that enters
   the queue in the cycle of the fence.
-* A fence reaches only a pass that still owns the memory. A unit's ownership ends in the cycle after its status word is
-  taken, and a unit takes a new pass only once its old ownership has ended.
+* A fence reaches only a pass that still owns the memory. A unit's ownership ends in the cycle after its last status
+  word enters the status link's output buffer, which holds two words, so it can end before ``sts_ready`` takes that
+  word. A unit takes a new pass only once its old ownership has ended.
 
 After a context write, no later header is processed until the last context word is in the memory, so a pass never loads
 half of a write.
@@ -456,22 +464,27 @@ half-chip offset is ``t = (D + 2) >> 2``. For each chip ``n`` with ``h = 2n + t 
 ``I += s(cI) * xI + s(cQ) * xQ`` and ``Q += s(cI) * xQ - s(cQ) * xI``
 
 into the accumulator of finger ``f``, that antenna and half slot ``n / 1024``. The accumulators are 20-bit signed and
-cannot overflow. A disabled finger reports zeros. The pass returns an estimates packet and writes nothing.
+cannot overflow. A disabled finger reports zero accumulators. The pass returns an estimates packet and writes nothing.
 
 Demodulator read port
 ---------------------
 
 A request is accepted at a rising edge at which ``dm_req_valid`` and ``dm_req_ready`` are both high. Its response is
 sampled, with ``dm_rsp_valid`` high, at the fourth rising edge after that one, or at the fifth when the request meets a
-cycle that a lane has reserved or an ingress write, and never later than the sixth. Responses come in request order. Any ring memory can be read in any state. A read of a word that a pass or the
-ingress is writing returns the old or the new word, and the order is free. ``dm_req_ready`` is low while the core is in
-reset.
+cycle that a lane has reserved or an ingress write on its memory. Responses come in request order, so a request that
+follows a delayed one is answered at the edge after that response at the earliest, and never later than the sixth
+edge. Any ring memory can be read in any state. A read of a word that a pass or the ingress is writing returns the old
+or the new word, and the order is free.
+
+``dm_req_ready`` is low while the core is in reset. Outside reset it falls for one cycle, and never longer, after a
+request is accepted while the request ahead of it waits, because both entries of the two-entry request queue are then
+taken.
 
 Status link
 -----------
 
 The status link carries packets of 64-bit words, the last marked by ``sts_last``. Bits ``[63:60]`` of the first word give
-the type, and the header fields have the command link's places.
+the type, and the header fields have the command link's places. Fields that a status word does not list are zero.
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +527,8 @@ the type, and the header fields have the command link's places.
    * - 1
      - The ring memory was not ready when the command entered the queue
    * - 2
-     - The user holds no valid symbol region when the cancel issues
+     - The user holds no valid symbol region when the cancel could issue, with a lane free and no other pass owning its
+       ring memory
    * - 3
      - Malformed command packet or unknown opcode
    * - 4
@@ -555,10 +569,46 @@ covers the two-stage synchronizers of both domains, the three-stage FIFO pointer
 of the core half.
 
 No port accepts a transfer while the logic behind it is in reset. ``cmd_ready``, ``sym_ready`` and ``dm_req_ready`` are low,
-and ``sts_valid`` and ``dm_rsp_valid`` are low, from the assertion of ``rst_core_n`` until at least the second rising edge of
-``clk_core`` after its release. Samples are dropped while either reset holds the ingress, and until the first ``fe_subframe_start`` after it.
+and ``sts_valid`` and ``dm_rsp_valid`` are low, from the assertion of ``rst_core_n`` through the second rising edge of
+``clk_core`` after its release, so no transfer takes place at those edges. The ready outputs are high at the fourth edge
+at the earliest. Samples are dropped while either reset holds the ingress and at the first two rising edges of ``clk_fe``
+after its release, and then until the first ``fe_subframe_start``.
 
 In test mode both synchronizers are bypassed, so the resets follow the reset ports and scan controls them.
+
+Latencies
+---------
+
+Cycles are those of ``clk_core`` unless a row names ``clk_fe``. Where a bound passes through a synchronizer, it assumes
+that the synchronizer resolves at the first edge. One that resolves late adds a cycle of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - From
+     - To
+     - At most
+   * - The edge that takes the last word of a cancel or re-estimate command, when no word waits (see Command link)
+     - Its entry in the pass queue
+     - 1 cycle
+   * - A command's arrival at the queue head, or the cycle from which it can issue (see Passes) if that is later
+     - Its issue, when its pass takes its ring memory
+     - 3 cycles for a cancel, 2 for a re-estimate
+   * - The rising edge of ``clk_fe`` that samples ``fe_slot_start``
+     - The fence, when its memory becomes filling
+     - 1 ``clk_fe`` cycle and 6 ``clk_core`` cycles
+   * - The transfer of a release cancel's status word, or of the status word of the last other pass that reads the
+       region if that comes later
+     - The region free for the next header, and ``sym_ready`` high for a header that waits only for a free region
+     - 1 cycle for the region, 2 for ``sym_ready``
+   * - The release of the reset that ends an ingress reset
+     - ``sts_valid`` with the ingress reset word, when no other status word waits
+     - 3 ``clk_fe`` cycles and 6 ``clk_core`` cycles
+   * - The issue of a re-estimate
+     - ``sts_valid`` with the first word of its estimates packet, when no other status word waits
+     - 2,061 cycles (2,048 reads and 13 more), and one more for each demodulator read of its memory and for each
+       cycle in which a lane's context read delays the re-estimator's
 
 Meeting requests
 ----------------
@@ -573,7 +623,7 @@ Meeting requests
      - Cannot happen. A pass issues only when no other pass owns its memory
    * - A lane and the demodulator on one memory
      - The lane's two reserved cycles in each eight come first. The demodulator waits one cycle
-   * - The ingress and the demodulator
+   * - The ingress and the demodulator on one memory
      - The ingress comes first. The demodulator waits one cycle
    * - The re-estimator and the demodulator
      - The demodulator comes first
@@ -590,4 +640,5 @@ Meeting requests
    * - Two lanes reading the context or symbol memory
      - Served one at a time, lane 0 first. Neither affects the other's results
    * - A lane and the symbol stream on the symbol memory
-     - The lane's read comes first. ``sym_ready`` may fall for one cycle
+     - The lane's read comes first. ``sym_ready`` is low in the cycle after each cycle of lane reads while an odd data
+       word finds the write buffer full, for at most 1, 2 or 3 cycles in a row with 1, 2 or 3 lanes
