@@ -242,7 +242,9 @@ A word waits while
 * it is a cancel or re-estimate header and the pass queue (8 entries) is full,
 * it is the header of a held context write (see Context),
 * it is a context data word and a lane or the re-estimator reads the context memory in that cycle,
-* it would cause a refusal and the previous refusal still waits for the status link.
+* it would cause a refusal and the previous refusal still waits for the status link,
+* it is the last word of a timing command and the ingress's status queue has no room for its echo or refusal. The queue
+  holds four status words, and keeps one entry for a waiting timing command and one for a pending ingress reset word.
 
 ``cmd_ready`` is also low while the core is in reset. It is never low for a reason that only a later command could
 remove.
@@ -254,8 +256,10 @@ A timing command names the ring memory whose slot will start with the given stat
 the one that the next slot start will fill, that is the memory after the filling one, or memory 0 after an ingress reset.
 Otherwise it is refused with reason 4, which also covers a slot that has already started and a command sent while the
 front-end reset is in effect. The ingress judges the command at the second rising edge of ``clk_core`` after the edge
-that takes its last word, against every slot start whose memory is filling by the edge after that. An accepted command
-waits until that slot starts. The ingress then loads the states, marks the code states valid, and sends the timing echo.
+that takes its last word, if its status queue has room (see Command link), against every slot start whose memory is
+filling by the edge after that. An accepted command waits until that slot starts. The ingress then loads the states,
+marks the code states valid, and sends the timing echo, which carries those states however long it waits for the status
+link.
 A second accepted timing command replaces a waiting one, and the replaced command gets no status word. A waiting command
 is discarded without a status word by an ingress reset, and is refused with reason 4 if the next slot starts in another
 memory.
@@ -556,8 +560,10 @@ one cycle before a cleared FIFO write pointer can be seen there, so no core regi
      - Effect
    * - ``rst_core_n``
      - Clears every core register: slot states (all memories empty), pass queue, lanes, re-estimator, symbol regions,
-       status queue and both halves of the ingress. Memory contents are kept but no slot is ready. The ingress reset
-       word is sent when the ingress core half leaves reset
+       status queue and both halves of the ingress. The core registers clear after the second rising edge of
+       ``clk_core`` that follows the assertion, and those that drive a memory's inputs at the third, so an access in
+       progress completes. Memory contents are kept but no slot is ready. The ingress reset word is sent when the
+       ingress core half leaves reset
    * - ``rst_fe_n``
      - Clears both halves of the ingress, its FIFO, code generators and any waiting timing command. The filling memory
        becomes empty. Ready memories, their stored code states, passes, the queue and every other core port stay as they
