@@ -76,7 +76,7 @@ reason = "asynchronous front-end reset, released through the front half's reset 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_ingress.u_core_reset_sync.first_n", "u_ingress.u_core_reset_sync.second_n", "u_port_reset_sync.first_n", "u_port_reset_sync.second_n", "u_ingress.u_fe_reset_sync.first_n", "u_ingress.u_fe_reset_sync.second_n"]
+to = ["u_ingress.u_core_reset_sync.first_n", "u_port_reset_sync.first_n", "u_port_reset_sync.second_n", "u_ingress.u_fe_reset_sync.first_n", "u_ingress.u_fe_reset_sync.second_n"]
 modes = ["func"]
 reason = "the core reset enters the core through its synchronizer, which synthesis merges with the ingress core half's, and the port handshakes through a second one that clears them at once; it also clears the front half of the ingress through that half's synchronizer"
 
