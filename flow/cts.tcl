@@ -283,6 +283,11 @@ proc repair_clock_slew {target nets tag} {
           set source [$iterm getBBox]
         }
       }
+      # A buffer behind one that this pass placed repeats its load and only
+      # adds about 0.1 ns to the branch.
+      if {$driver ne "" && [string match clock_slew_* [$driver getName]]} {
+        continue
+      }
       if {$driver ne "" && [dict exists $stronger [[$driver getMaster] getName]]} {
         replace_cell [get_cells [$driver getName]] [dict get $stronger [[$driver getMaster] getName]]
         continue
