@@ -102,11 +102,12 @@ proc remove_wires {} {
 # repair_design leaves the capacitance limit of a memory's output pin (64 fF
 # on A_DOUT) alone: the first routed run broke it on a context memory output
 # with a net that spans the logic band. Each memory output whose net spans
-# more than 250 um (about 55 fF of extracted wire) gets a buffer beside its
-# pin, in every round, in case setup repair has taken one out again.
+# more than 200 um gets a buffer beside its pin, in every round, in case setup
+# repair has taken one out again (r13: a net of 246 um on the context
+# memory's A_DOUT[42] extracted to 73.4 fF).
 proc buffer_memory_outputs {round} {
   set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu 250.0]
+  set reach [ord::microns_to_dbu 200.0]
   set index 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
