@@ -627,6 +627,11 @@ for {set round 1} {$round <= 6} {incr round} {
   # Nets that the repair changes are estimated from placement.
   estimate_parasitics -placement
   read_extracted_parasitics $parasitics/5_5_eco_round$round.spef
+  # The port delays take their reference register from the clock arrivals,
+  # which the rounds' clock edits move, so the constraints are read again on
+  # each extraction, as sign-off reads them on the final one (r13: a trimmed
+  # reference put scan_in[0] 84 ps worse at sign-off than in the flow).
+  read_flow_constraints
   report_corner_slack
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set found [misses]
