@@ -61,10 +61,12 @@ set row_width [expr {6 * $ring_pitch + $centre_pitch + $ring_width}]
 set row_end 2.0
 set core_width [expr {ceil(($row_width + 2 * $row_end) / $site) * $site}]
 
-# The core height follows from the starting utilization of 52% (cells and
-# macros over the core), counting the cells as synthesized with scan and an
-# allowance of a fifth for the clock tree, repair and hold buffers to come.
-set utilization 0.52
+# The core height is the outline fixed at RTL freeze, 407 rows (plan,
+# Floorplan), which the die area limit holds. The report gives the starting
+# utilization (cells and macros over the core), counting the cells as
+# synthesized with scan and an allowance of a fifth for the clock tree, repair
+# and hold buffers to come.
+set core_height [expr {407 * $row}]
 set growth 1.2
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -74,8 +76,8 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_area [expr {8 * $ring_width * $ring_height + 2 * $store_width * $store_height}]
-set core_height [expr {ceil(($macro_area + $growth * $cell_area) / $utilization / $core_width / $row) * $row}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%% with the allowance" $cell_area \
+  $macro_area $core_width $core_height [expr {100.0 * ($macro_area + $growth * $cell_area) / $core_width / $core_height}]]
 
 # die and core
 set margin_x [expr {20 * $site}]
