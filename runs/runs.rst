@@ -171,3 +171,22 @@ Krabi-RLIC runs
      - 0
      - 0 (router), DRC deck clean
      - 0.9558 / 0.9575
+   * - r13
+     - d874ad1 (RTL), d71f821 (flow)
+     - routed GDS of the mended RTL, full sign-off; failed slack (scan_in[0], 4 ps), port skew (0.664 ns), a memory
+       output's capacitance and the die area (10.189 mm2)
+     - -0.004 (scan_in[0], slow)
+     - -0.004
+     - +0.032 fast
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9997
+   * - r14
+     - bbb8f91
+     - r13 with the tree and post-route fixes, stopped in post-route round 1 (r13's floorplan)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
