@@ -215,8 +215,9 @@ and Metal2 at the north and south edges.
 Utilization is the area of standard cells and macros over the core area, without fill and decap. The outline is fixed from
 the measured cell area at RTL freeze. The first routed database (run record r03) has 0.9446 mm2 of standard cells, which
 at 52% gives a core of 6,460.3 x 1,542.2 um (408 rows) and, with the flow's margins of 9.6 um and 11.34 um, a die of
-6,479.5 x 1,564.9 um (10.14 mm2). The flow sizes the core before placement from the synthesized cells plus a fifth, which
-gave 6,460.3 x 1,538.5 um and 52.1% in that run.
+6,479.5 x 1,564.9 um (10.14 mm2). The flow sized the core before placement from the synthesized cells plus a fifth, which
+gave 6,460.3 x 1,538.5 um (407 rows) and 52.1% in that run, and it keeps that core and a die of 6,479.5 x 1,561.1 um
+whatever the cells, reporting the starting utilization against it.
 
 Timing budgets
 --------------
