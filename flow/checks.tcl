@@ -44,9 +44,27 @@ foreach line [split $setup_log "\n"] {
     dict lappend sections $section [string trim $line]
   }
 }
+# An endpoint whose every startpoint is such an input, as the core reset's
+# synchronizer, is bounded by that set_max_delay.
+proc bounded_only {name bounded} {
+  set starts [get_fanin -to [get_pins $name] -startpoints_only -flat]
+  if {![llength $starts]} {
+    return 0
+  }
+  foreach start $starts {
+    if {![$start is_top_level_port] || [get_full_name $start] ni $bounded} {
+      return 0
+    }
+  }
+  return 1
+}
 dict for {section names} $sections {
   if {[string match "*missing set_input_delay*" $section]} {
     set names [lmap name $names {expr {$name in $bounded ? [continue] : $name}}]
+    if {![llength $names]} continue
+  }
+  if {[string match "*unconstrained endpoint*" $section]} {
+    set names [lmap name $names {expr {[bounded_only $name $bounded] ? [continue] : $name}}]
     if {![llength $names]} continue
   }
   lappend failures "check_setup: $section [lrange $names 0 20]"
