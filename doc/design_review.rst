@@ -162,7 +162,8 @@ of the RTL of release 1.0.
      - serious
      - Each entry of the ingress's status queue keeps its command's states, and an echo leaves the queue after its
        second word
-     - bench ``test=timing`` (echoes held across three slot starts and across a later command's load)
+     - bench ``test=timing`` (an echo held across the two slot starts after its own, and one across a later timing
+       command's load)
    * - D2
      - Timing commands refused while the status link is held overflow the ingress's four-entry status queue, and the
        refusals beyond it are lost
