@@ -1,18 +1,18 @@
 name,figure,value
 krabi_rlic,bench_lane_slot_cycles,16449
-krabi_rlic,cell_area_um2,955766
+krabi_rlic,cell_area_um2,995632
 krabi_rlic,core_area_um2,9.93894e+06
 krabi_rlic,die_area_um2,1.01154e+07
-krabi_rlic,excepted_endpoints,3898
+krabi_rlic,excepted_endpoints,3920
 krabi_rlic,exceptions,14
-krabi_rlic,hold_slack_ns,0.011757
+krabi_rlic,hold_slack_ns,0.001383
 krabi_rlic,max_delays_ns,51.764
 krabi_rlic,period_ns,11.764
-krabi_rlic,power_mw,37.8162
-krabi_rlic,setup_slack_ns,0.089623
-krabi_rlic,synth_cells,97786
-krabi_rlic,timed_endpoints,30184
-krabi_rlic,wire_length_um,4.8186e+06
+krabi_rlic,power_mw,39.8051
+krabi_rlic,setup_slack_ns,0.084538
+krabi_rlic,synth_cells,102502
+krabi_rlic,timed_endpoints,30439
+krabi_rlic,wire_length_um,4.88519e+06
 krabi_rlic_eco,bench_lane_slot_cycles,16449
 krabi_rlic_eco,cell_area_um2,957493
 krabi_rlic_eco,core_area_um2,9.93894e+06
