@@ -190,3 +190,12 @@ Krabi-RLIC runs
      - 0
      - 
      - 
+   * - r15
+     - 4260e48
+     - routed GDS of the mended RTL, SIGNOFF PASS (29), every own check passing (base of record for this RTL)
+     - +0.085
+     - 0.000
+     - +0.001 fast
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9956
