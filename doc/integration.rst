@@ -6,7 +6,10 @@ narrow and lies between the demodulator array to the north and the uplink front 
 links, clocks, resets and scan ports on its west edge. This document gives what the chip needs to place, power, clock,
 time and test the block. The ports' behaviour is specified in the Krabi-RLIC interface, and the derivation of the sizes
 and budgets in the Krabi-RLIC plan. Figures name the run that made them. Release 1.0 holds the base revision r12 and
-the ECO revision eco_r12b, which have the same floorplan, pins and grid as r08 and r09.
+the ECO revision eco_r12b, which have the same floorplan, pins and grid as r08 and r09. The current RTL, which mends the
+design review's findings D1 to D3 and behaves as this document and the interface describe, has its base revision in
+run r15, with the same outline, pin order and grid. Its views and its ECO revision have not been built, so the figures
+taken from views below are release 1.0's.
 
 Outline and pins
 ----------------
@@ -115,7 +118,8 @@ grid down to the strap ends, so the two levels share the limit. With the feed ab
      - 0.6%
 
 In the base revision's run of record, r12, at 37.82 mW on the same workload (timed on the kit's cell Liberty), the worse
-rail drops 7.41 mV (0.618%, VDD); the ECO revision, eco_r12b, drops 0.617% at 37.81 mW.
+rail drops 7.41 mV (0.618%, VDD); the ECO revision, eco_r12b, drops 0.617% at 37.81 mW. r15 drops 8.14 mV (0.678%,
+VDD) at 39.81 mW.
 The chip's grid keeps 2.4% on each rail (28.8 mV) down to every strap end. With one edge unfed, the block's own drop
 rises to 1.09% with the west ends alone and to 2.25% with the east ends alone (r08), so the west edge in particular
 must be fed.
@@ -403,6 +407,9 @@ at slow on eco_r12b. The r08 difference above came before that change.
 
 What was not run
 ----------------
+
+* The current RTL's ECO revision, its views and the kit's extra DRC rules on r15 were not run. r15 passed sign-off and
+  every own check.
 
 * The ECO revision of record is eco_r12b. eco_r12, the ECO before it, passed sign-off only on the flow platform's
   older cell Liberty and misses hold by up to 15 ps at three scan inputs on the kit's; its views are not delivered.
