@@ -272,8 +272,9 @@ exceptions and the case analysis of each mode, with an endpoint counted once for
      - ``shift``
    * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``, 0 in ``func`` and 1 in ``shift``
      - Holds scan shift and the reset bypass off in functional mode, and on in shift mode
-     - The scan enable (``SCE``) of all 6,154 scan registers and 14 clock gates, and 1,185 other input pins, at 0
-     - The same 6,168 register and gate pins at 1, and 1,186 other input pins
+     - The scan enable (``SCE``) of all 6,458 scan registers, and 1,232 other input pins, at 0, and 7 input pins at 1
+     - The same 6,458 register pins and the ``SCE`` of the 14 clock gates at 1, and 1,232 other input pins at 1 and 4
+       at 0
    * - ``set_max_delay`` of one core period with ``-ignore_clock_latency``, from ``clk_fe`` to ``clk_core``
      - A step of the Gray write pointer reaches its synchronizer within one sample, and the FIFO word that it selects
        with it
@@ -295,27 +296,30 @@ exceptions and the case analysis of each mode, with an endpoint counted once for
      - The same 4
    * - ``set_max_delay`` of one core period with ``-ignore_clock_latency``, from ``rst_core_n`` and ``rst_fe_n``
      - The resets assert asynchronously and are released through their synchronizers, which test mode bypasses
-     - 6 endpoints: the reset pins of both flops of the core and the front-end reset synchronizers (4), and the
-       test-mode inputs of the two reset bypass cells, where ``test_mode`` at 0 ends the path (2)
-     - 1,855 endpoints, bounded to 40 ns: the reset pin of every register with an asynchronous reset. They are
-       742 in the parser, 305 in the arbiter, 290 in the ingress, 189 in the lane, 138 in the status merger, 115 in
-       the re-estimator, 68 in symbol staging and 8 in the ring port slices
+     - 7 endpoints: the reset pins of both flops of the port-handshake and the front-end reset synchronizers (4), the
+       data pin of the core reset synchronizer's first stage (1), and the test-mode inputs of the two reset bypass
+       cells, where ``test_mode`` at 0 ends the path (2)
+     - 1,865 endpoints, bounded to 40 ns: the reset pin of every register with an asynchronous reset (1,373: 536 in
+       the parser, 235 in the arbiter, 202 in the ingress, 138 in the status merger, 122 in the lane, 77 in the
+       re-estimator, 53 in symbol staging, 8 in the ring port slices and 2 in the port-handshake synchronizer), the
+       data pin of every register with a synchronous clear (489), and 3 cell inputs
    * - ``set_false_path -hold`` from ``rst_core_n`` and ``rst_fe_n``
      - An asynchronous reset has no hold relation to either clock
-     - The 6 endpoints of the reset bound, with no hold path left
-     - The same 1,855
+     - The 7 endpoints of the reset bound, with no hold path left
+     - The same 1,865
    * - Path exceptions in all
      -
-     - 100 endpoints, 50 of them distinct
-     - 3,798 endpoints, 1,899 of them distinct
+     - 102 endpoints, 51 of them distinct
+     - 3,818 endpoints, 1,909 of them distinct
 
-With ``test_mode`` at 0 the reset ports' bound reaches only the synchronizers. ``rst_core_n`` reaches all six
+With ``test_mode`` at 0 the reset ports' bound reaches only the synchronizers. ``rst_core_n`` reaches all seven
 endpoints, because either reset clears both halves of the ingress, and ``rst_fe_n`` reaches three of them: the two
 flops of the front-end synchronizer and the bypass cell of the front-end reset. With ``test_mode`` at 1 the
-synchronizers are bypassed and the bound applies to the reset pin of every register with an asynchronous reset.
-``rst_core_n`` then reaches all 1,855 of them and ``rst_fe_n`` the 22 registers of the ingress's front half (its
-synchronizer, the sample and write-pointer registers and the read-pointer synchronizer). The other 4,299 registers
-have no asynchronous reset, and their reset pins are tied high.
+synchronizers are bypassed and the bound applies to the reset pin of every register with an asynchronous reset and to
+the data pin of every register with a synchronous clear. ``rst_core_n`` then reaches all 1,865 endpoints and
+``rst_fe_n`` the 22 registers of the ingress's front half (its synchronizer, the sample and write-pointer registers and
+the read-pointer synchronizer). The other 5,085 registers have no asynchronous reset, and their reset pins are tied
+high. The figures are those of r15 (``make exception-endpoints``).
 
 Power grid
 ----------
