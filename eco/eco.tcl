@@ -187,8 +187,10 @@ proc misses {} {
       incr count
     }
   }
+  # a miss that no tier can fix still counts
   lassign [hold_candidates $::hold_tiers 0.0] fixes skipped
   incr count [llength $fixes]
+  incr count [llength $skipped]
   foreach miss $skipped {
     puts "hold miss left: $miss"
   }
@@ -220,11 +222,13 @@ proc remove_wires {} {
 # at the end of each round, before that extraction. A round follows while a
 # miss remains, at most three.
 set hold_target 0.015
-# A buf_1 before a register costs 0.105 to 0.121 ns at slow (eco_r12, scan_in[7]
-# to the first register of its chain), so 0.15 ns of setup room keeps about
-# 0.03 ns after it. The scan inputs' first registers have about 0.19 ns of
-# room at slow in the function, where the scan ports keep their 10 ns budget.
-set hold_tiers {0.4 sg13g2_dlygate4sd1_1 0.15 sg13g2_buf_1}
+# A buf_1 before a register costs 0.105 to 0.121 ns at slow on eco_r12
+# (scan_in[7] to the first register of its chain), and 0.097 to 0.105 ns on
+# r15 (scan_in[6] and scan_in[7], sign-off's report), where it gives 0.037 ns
+# at fast. On r15 the scan inputs' first registers have 0.148 to 0.161 ns of
+# room at slow in the function, where the scan ports keep their 10 ns budget,
+# so 0.13 ns of room keeps at least 0.025 ns after a buf_1 on r15's cost.
+set hold_tiers {0.4 sg13g2_dlygate4sd1_1 0.13 sg13g2_buf_1}
 file delete $eco/6_final.odb $eco/6_final.def
 for {set round 1} {$round <= 4} {incr round} {
   puts "== eco round $round"
