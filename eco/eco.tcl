@@ -161,11 +161,12 @@ proc repair_hold_at_sinks {tag tiers slack_max} {
   return $total
 }
 
-# Nets with a cell's input over 95% of the 0.7 ns limit. Memory inputs are
-# left to repair_design, which knows their own Liberty limit.
-proc slow_nets {} {
+# Nets with a cell's input over a transition in ns (share of the SDC's
+# 1.0 ns). Memory inputs are left to repair_design, which knows their own
+# Liberty limit.
+proc slow_nets {share} {
   set found {}
-  dict for {name entry} [slow_loads 0.665] {
+  dict for {name entry} [slow_loads $share] {
     lassign $entry driver master loads
     set loads [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]
     if {[llength $loads]} {
@@ -220,7 +221,10 @@ proc remove_wires {} {
 # extracts the ECO's own layout as sign-off does, which drops the router's
 # patches from the database in memory, so the database and DEF are written
 # at the end of each round, before that extraction. A round follows while a
-# miss remains, at most three.
+# miss remains, at most five. Each route moves nets that no round changed:
+# on r15 the route of round 3 took _153829_/Y from under 0.665 ns to 0.712 ns
+# at slow, so from round 4 on, nets over 0.63 ns (90% of the 0.7 ns limit)
+# get a buffer, where the first three rounds buffer those over 0.665 ns.
 set hold_target 0.015
 # A buf_1 before a register costs 0.105 to 0.121 ns at slow on eco_r12
 # (scan_in[7] to the first register of its chain), and 0.097 to 0.105 ns on
@@ -230,7 +234,7 @@ set hold_target 0.015
 # so 0.13 ns of room keeps at least 0.025 ns after a buf_1 on r15's cost.
 set hold_tiers {0.4 sg13g2_dlygate4sd1_1 0.13 sg13g2_buf_1}
 file delete $eco/6_final.odb $eco/6_final.def
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   puts "== eco round $round"
   estimate_parasitics -placement
   if {$round == 1} {
@@ -243,10 +247,10 @@ for {set round 1} {$round <= 4} {incr round} {
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -slack_max $hold_target
   set found [misses]
   puts "misses before round $round: $found"
-  if {!$found || $round == 4} break
+  if {!$found || $round == 6} break
 
   puts "tree held: [hold_tree 1]"
-  set slow [slow_nets]
+  set slow [slow_nets [expr {$round < 4 ? 0.665 : 0.63}]]
   global_route -start_incremental
 
   # transitions, then slow nets that repair_design left with their driver
