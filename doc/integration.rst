@@ -5,11 +5,10 @@ Krabi-RLIC is delivered as a hard block, ``krabi_rlic``, for the three sector in
 narrow and lies between the demodulator array to the north and the uplink front end to the south, with the controller
 links, clocks, resets and scan ports on its west edge. This document gives what the chip needs to place, power, clock,
 time and test the block. The ports' behaviour is specified in the Krabi-RLIC interface, and the derivation of the sizes
-and budgets in the Krabi-RLIC plan. Figures name the run that made them. Release 1.0 holds the base revision r12 and
-the ECO revision eco_r12b, which have the same floorplan, pins and grid as r08 and r09. The current RTL, which mends the
-design review's findings D1 to D3 and behaves as this document and the interface describe, has its base revision in
-run r15, with the same outline, pin order and grid. Its views and its ECO revision have not been built, so the figures
-taken from views below are release 1.0's.
+and budgets in the Krabi-RLIC plan. Figures name the run that made them. The current RTL mends the design review's
+findings D1 to D3 and behaves as this document and the interface describe. Its base revision is run r15 and its ECO
+revision is run eco_r15. They keep the outline, pin order and grid of release 1.0 (base r12, ECO eco_r12b), which
+holds the RTL before the mends, and of r08 and r09.
 
 Outline and pins
 ----------------
@@ -20,9 +19,9 @@ Metal3 rectangle of 1.2 x 0.2 um, and a north or south pin a Metal2 rectangle of
 
 The pin order is written in ``flow/pin_order.cfg``, which the floorplan places pins from and which is delivered with the
 views. Each group of pins is spread evenly over its span, from south to north on the west edge and from west to east on
-the north and south edges. The positions below are the pin centres in release 1.0's LEF views, which ``make views``
-reads back by group (``readback/pins.txt``). The LEF views of r12 and eco_r12b are identical, and every centre, pitch
-and strap equals those of r08's LEF, on which this table was first written.
+the north and south edges. The positions below are the pin centres in r15's LEF view, which ``make views`` reads back
+by group (``readback/pins.txt``). Every centre, pitch and strap in it equals those of release 1.0's LEF views and of
+r08's LEF, on which this table was first written.
 
 .. list-table::
    :header-rows: 1
@@ -117,9 +116,9 @@ grid down to the strap ends, so the two levels share the limit. With the feed ab
      - 7.11 mV (0.592%)
      - 0.6%
 
-In the base revision's run of record, r12, at 37.82 mW on the same workload (timed on the kit's cell Liberty), the worse
-rail drops 7.41 mV (0.618%, VDD); the ECO revision, eco_r12b, drops 0.617% at 37.81 mW. r15 drops 8.14 mV (0.678%,
-VDD) at 39.81 mW.
+The current RTL's base revision, r15, draws 39.81 mW on the same workload, timed on the kit's cell Liberty. Its worse
+rail drops 8.14 mV (0.678%, VDD). The ECO revision, eco_r15, drops 8.14 mV (0.679%) at 39.81 mW. Release 1.0's r12
+dropped 7.41 mV (0.618%) at 37.82 mW.
 The chip's grid keeps 2.4% on each rail (28.8 mV) down to every strap end. With one edge unfed, the block's own drop
 rises to 1.09% with the west ends alone and to 2.25% with the east ends alone (r08), so the west edge in particular
 must be fed.
@@ -129,12 +128,12 @@ Clocks
 
 ``clk_core`` (85 MHz, 11.764 ns) and ``clk_fe`` (19.6608 MHz, 50.862 ns) are asynchronous and enter at the west edge. Both
 run at 40 ns in scan shift. The block contains its own trees, and the chip's tree ends at the two clock pins. The clock
-pins load the chip's tree with 38.6 fF on ``clk_core`` and 37.6 fF on ``clk_fe`` at the slow corner in both revisions
-(release 1.0's Liberty views; r08's root buffers gave 47.4 and 44.4 fF).
+pins load the chip's tree with 45.0 fF on ``clk_core`` and 40.4 fF on ``clk_fe`` at the slow corner (r15's Liberty
+views; 43.3 and 39.1 fF at typical, 41.9 and 38.2 fF at fast). Release 1.0's views gave 38.6 and 37.6 fF at slow.
 
 The chip's tree must allow for the block's insertion delay. The table gives the arrival of the rising edge at the block's
 clock pins, measured from its clock port on sign-off's extraction, in functional mode, without the on-chip variation
-derates and with the SDC's driving cell at the port (r12, ``make views-clock``).
+derates and with the SDC's driving cell at the port (r15, ``make views-clock``).
 
 .. list-table::
    :header-rows: 1
@@ -148,27 +147,27 @@ derates and with the SDC's driving cell at the port (r12, ``make views-clock``).
      - Fast (ns)
    * - ``clk_core``
      - registers
-     - 5,820
-     - 3.483 / 3.780 / 3.991
-     - 2.244 / 2.443 / 2.583
-     - 1.556 / 1.699 / 1.804
+     - 6,124
+     - 3.426 / 3.691 / 3.930
+     - 2.241 / 2.398 / 2.553
+     - 1.568 / 1.675 / 1.798
    * - ``clk_core``
      - memories
      - 10
-     - 3.008 / 3.095 / 3.226
-     - 1.944 / 1.998 / 2.078
-     - 1.353 / 1.391 / 1.447
+     - 2.959 / 3.053 / 3.285
+     - 1.925 / 1.980 / 2.124
+     - 1.345 / 1.384 / 1.482
    * - ``clk_fe``
      - registers
      - 334
-     - 1.632 / 1.711 / 1.802
-     - 1.067 / 1.123 / 1.185
-     - 0.747 / 0.791 / 0.837
+     - 1.555 / 1.599 / 1.724
+     - 1.009 / 1.043 / 1.108
+     - 0.711 / 0.738 / 0.773
 
-The ECO revision keeps the tree, and its extraction gives ``clk_core`` registers 3.480 / 3.777 / 3.979 ns at slow,
-2.244 / 2.443 / 2.577 ns at typical and 1.556 / 1.699 / 1.801 ns at fast, memories 3.007 / 3.092 / 3.222 ns at slow
-and 1.354 / 1.392 / 1.448 ns at fast, and ``clk_fe`` 1.633 / 1.713 / 1.805 ns at slow and 0.748 / 0.792 / 0.839 ns
-at fast (eco_r12b, ``make views-clock REVISION=eco``).
+The ECO revision keeps the tree and the clock pin loads. Its extraction gives ``clk_core`` registers 3.414 / 3.689 /
+3.933 ns at slow, 2.233 / 2.396 / 2.550 ns at typical and 1.564 / 1.673 / 1.796 ns at fast. It gives memories 2.958 /
+3.052 / 3.286 ns at slow and 1.344 / 1.384 / 1.482 ns at fast, and ``clk_fe`` 1.556 / 1.600 / 1.725 ns at slow and
+0.711 / 0.739 / 0.774 ns at fast (eco_r15, ``make views-clock REVISION=eco``).
 
 The figures of a new run are printed by ``make views-clock`` with the same variables as ``make views`` (see Views). It runs
 ``scripts/clock_insertion.tcl`` once for each corner on the final database, the SDC view and sign-off's SPEF, and writes
@@ -177,8 +176,8 @@ The figures of a new run are printed by ``make views-clock`` with the same varia
 Port budgets
 ------------
 
-The port delays of the SDC count from the mean clock arrival at the block's registers, not from the clock pin (3.780 ns
-for ``clk_core`` and 1.711 ns for ``clk_fe`` at the slow corner in r12). A chip register that talks to the block should
+The port delays of the SDC count from the mean clock arrival at the block's registers, not from the clock pin (3.691 ns
+for ``clk_core`` and 1.599 ns for ``clk_fe`` at the slow corner in r15). A chip register that talks to the block should
 therefore be clocked near that mean, and its path outside the block must fit the delay in the table. Every input may
 also change at the mean arrival itself, since the minimum delays are 0. The budgets inside the block are those of the
 Krabi-RLIC plan, Timing budgets, and include 0.35 ns of setup uncertainty.
@@ -271,19 +270,19 @@ held low, and the functional timing views assume so.
 
    * - Chain
      - Clock
-     - Flops (r08)
+     - Flops (r15)
    * - ``scan_in[k]`` to ``scan_out[k]``, k = 0, 2, 4, 6
      - ``clk_core``
-     - 728 each
+     - 766 each
    * - ``scan_in[k]`` to ``scan_out[k]``, k = 1, 3, 5, 7
      - ``clk_core``
-     - 727 each
+     - 765 each
    * - ``scan_fe_in`` to ``scan_fe_out``
      - ``clk_fe``
      - 334
 
 The chains' order is written by scan stitching into ``5_1_scan_chains.json`` of the build, and the project's scan shift
-simulation passed through all nine chains of the r08 netlist.
+simulation passed through all nine chains of the r15 netlist.
 
 Routing layers and keep-outs
 ----------------------------
@@ -337,22 +336,22 @@ For the ECO revision the variables are ``ECO_BUILD``, ``ECO_SIGNOFF_OUT`` and ``
 
    * - File
      - Content
-     - Size (r12)
+     - Size (r15)
    * - ``krabi_rlic.gds``
      - the final layout, a copy of the build's stream
-     - 88.5 MB
+     - 90.6 MB
    * - ``krabi_rlic.lef``
      - abstract with pins, supply pins and obstructions, written by ``write_abstract_lef``
      - 68 kB
    * - ``krabi_rlic.v``
      - netlist of the final database, without supply pins, with fill, tie and antenna cells
-     - 19.7 MB
+     - 20.0 MB
    * - ``krabi_rlic_MODE_CORNER.lib``
      - timing model for ``func`` and ``shift`` at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
      - 241 kB each
    * - ``krabi_rlic_CORNER.spef``
      - parasitics at each corner
-     - 64.5 MB each
+     - 66.9 MB each
    * - ``krabi_rlic_MODE.sdc``
      - constraints of each mode, as signed off
      - 4 kB each
@@ -376,7 +375,7 @@ Each view is read back in a session of its own, and ``make views`` fails on any 
 
    * - View
      - Readback
-     - Result (r12 and eco_r12b)
+     - Result (r15 and eco_r15)
    * - LEF
      - the kit's technology LEF and the view in OpenROAD, against the final database: size, class, each pin's direction,
        use and shapes, obstructions on Metal1 to TopMetal1, and every pin on the edge, layer, span and in the order of
@@ -397,22 +396,16 @@ Each view is read back in a session of its own, and ``make views`` fails on any 
        pins and the corner's voltage and temperature
      - pass, 6 of 6, 309 pins
 
-OpenSTA reading the netlist and SPEF views gives a worst setup slack of +0.070 ns (``func``, slow) and a worst hold
-slack of +0.036 ns (fast) in r08, against sign-off's +0.136 and +0.055 ns on the same layout. Its clock arrivals on the
-worst path, from ``scan_in[1]`` to a ring port register's scan input, differ from sign-off's session by about 30 ps.
-Sign-off's figures are the block's, and the readback's only show that the views read and time. Since sign-off times
-the cells on the kit's Liberty, as the views do, the two agree within 1 ps on the worst slacks: +0.013 against
-+0.012 ns of hold at fast on r12, and +0.022 against +0.021 ns of hold at fast and +0.019 against +0.018 ns of setup
-at slow on eco_r12b. The r08 difference above came before that change.
+Sign-off's figures are the block's, and the readback's only show that the views read and time. Sign-off and the views
+time the cells on the kit's Liberty, and the readback's OpenSTA session on the netlist, SPEF and SDC views agrees with
+sign-off within 5 ps on the worst slacks. On r15 it reads +0.089 ns of setup at slow and +0.001 ns of hold at fast,
+against sign-off's +0.085 and +0.001 ns. On eco_r15 it reads +0.065 and +0.006 ns, against +0.063 and +0.006 ns. The
+LEF views of r15 and eco_r15 are equal byte for byte.
 
 What was not run
 ----------------
 
-* The current RTL's ECO revision, its views and the kit's extra DRC rules on r15 were not run. r15 passed sign-off and
-  every own check.
-
-* The ECO revision of record is eco_r12b. eco_r12, the ECO before it, passed sign-off only on the flow platform's
-  older cell Liberty and misses hold by up to 15 ps at three scan inputs on the kit's; its views are not delivered.
+* The kit's extra DRC rules were not run on eco_r15's GDS (see the README, Targets and results).
 * No chip-level flow has read the views. The readback is the block's own.
 * The Liberty views carry no power data and have no capture-mode view. The signed-off modes are ``func`` and ``shift``.
 * The LEF view carries no antenna figures. The kit's extra DRC rules, which sign-off's release run leaves out at this

@@ -199,3 +199,23 @@ Krabi-RLIC runs
      - 0
      - 0 (router), DRC deck clean
      - 0.9956
+   * - eco_r15a
+     - bed0ade (ECO script) on r15
+     - second stepping ECO of the mended RTL, routed GDS; sign-off failed ``electrical`` on one net at 0.712 ns
+       against 0.7 ns, moved over the limit by the route of round 3; stopped before ``gatesim``, ``drc`` and ``lvs``
+     - +0.058
+     - 0.000
+     - +0.010 fast
+     - 0
+     - 
+     - 
+   * - eco_r15
+     - fc516e3 (ECO script) on r15
+     - second stepping ECO of the mended RTL, routed GDS, SIGNOFF PASS, every own check passing (ECO of record for
+       this RTL)
+     - +0.063
+     - 0.000
+     - +0.006 fast
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9978
