@@ -58,8 +58,9 @@ of the RTL of release 1.0.
        sign-off
      - serious
      - The ECO's SDC sets 0.7 ns and 60 ps of hold uncertainty, and the base repairs data nets toward 0.7 ns
-     - ECO sign-off run eco_r12b, whose electrical check holds every core pin to the ECO constraints' 0.7 ns (worst
-       pin 0.678 ns against 0.700 ns at slow); runs eco_r09 and eco_r12 before it
+     - ECO sign-off runs eco_r15 and eco_r12b, whose electrical check holds every core pin to the ECO constraints'
+       0.7 ns (worst pin 0.691 and 0.678 ns against 0.700 ns at slow); eco_r15a failed it at 0.712 ns; runs eco_r09
+       and eco_r12 before them
    * - R7
      - Port budgets were computed without the 0.35 ns setup uncertainty
      - minor
