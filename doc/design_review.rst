@@ -139,8 +139,9 @@ of the RTL of release 1.0.
    * - C4
      - The kit's extra DRC rules had never been run
      - minor
-     - Run with their own output folders on r09's GDS and on both GDS of release 1.0, with no marker in any rule set
-     - runs r09 and r12 records, release 1.0 record
+     - Run with their own output folders on r09's GDS, on both GDS of release 1.0 and on r15's GDS, with no marker in
+       any rule set
+     - runs r09, r12 and eco_r15 records, release 1.0 record
    * - C5
      - The timing exceptions had no table of the endpoints that each reaches
      - minor

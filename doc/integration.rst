@@ -409,4 +409,4 @@ What was not run
 * No chip-level flow has read the views. The readback is the block's own.
 * The Liberty views carry no power data and have no capture-mode view. The signed-off modes are ``func`` and ``shift``.
 * The LEF view carries no antenna figures. The kit's extra DRC rules, which sign-off's release run leaves out at this
-  size, passed on r09's GDS and on both GDS of release 1.0. The density rules were not run.
+  size, passed on r15's GDS, on r09's and on both GDS of release 1.0. The density rules were not run.

@@ -182,7 +182,19 @@ SDC views reads +0.065 ns of setup at slow and +0.006 ns of hold at fast, agains
 base's views (``make views views-clock REVISION=base``, ``build/views/base``) also passed 14 of 14, with +0.089 ns of
 setup and +0.001 ns of hold against sign-off's +0.085 and +0.001 ns.
 
-Not run
--------
+The kit's extra DRC rules
+-------------------------
 
-The kit's extra DRC rules (``signoff/krabi_rlic_eco_drc_extra.toml``, about 3.3 hours) were not run on eco_r15's GDS.
+The extra rules ran on r15's GDS from the start of the session, beside the ECO and the runs above:
+
+.. code-block:: text
+
+   signoff run signoff/krabi_rlic_drc_extra.toml --only drc --out build/signoff/drc_extra_r15 -j 4
+   PASS  drc          3 of 3 items passed, 13893 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The deck item reads "ran 862 KLayout rules", and the GDS holds every shape and cell of the database. ``drc_violations``
+is 0. Part 4 of the extra deck took 13,084 s of that time, and the other parts 624 to 835 s each, except part 0 at
+7,267 s. The extra rules were not run on eco_r15's GDS (``signoff/krabi_rlic_eco_drc_extra.toml``). That run takes
+about four hours here and was not started.
