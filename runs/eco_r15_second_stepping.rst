@@ -198,3 +198,23 @@ The deck item reads "ran 862 KLayout rules", and the GDS holds every shape and c
 is 0. Part 4 of the extra deck took 13,084 s of that time, and the other parts 624 to 835 s each, except part 0 at
 7,267 s. The extra rules were not run on eco_r15's GDS (``signoff/krabi_rlic_eco_drc_extra.toml``). That run takes
 about four hours here and was not started.
+
+Release runs
+------------
+
+In the project's checkout, on the same builds, each with its own output folder, side by side:
+
+.. code-block:: text
+
+   signoff run signoff/krabi_rlic.toml --release --out build/signoff/r15_release -j 6
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS krabi_rlic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/krabi_rlic_eco.toml -D flow_build=build/krabi_rlic -D eco_build=build/krabi_rlic_eco --release \
+     --out build/signoff/eco_r15_release -j 6
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS krabi_rlic_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Each release run compared its figures with the rows that the ``--record`` runs of r15 and eco_r15 wrote to
+``runs/signoff.csv``, and checked ``lock`` against the locked limits. These are the two revisions of release 1.1. No
+clean ``make signoff`` of the release commit was run.

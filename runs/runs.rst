@@ -219,3 +219,13 @@ Krabi-RLIC runs
      - 0
      - 0 (router), DRC deck clean
      - 0.9978
+   * - release 1.1
+     - ff44599
+     - r15 and eco_r15, SIGNOFF PASS (30 and 31) with --release; the kit's extra DRC rules clean on r15, not run on
+       eco_r15
+     - +0.085 / +0.063
+     - 0.000
+     - +0.001 / +0.006 fast
+     - 0
+     - 0 (router), DRC deck clean
+     - 0.9956 / 0.9978
