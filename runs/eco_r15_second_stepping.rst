@@ -31,7 +31,8 @@ Attempts
 The run
 -------
 
-The rounds are deterministic at 8 threads: eco_r15's first three rounds printed eco_r15a's figures line for line.
+The rounds are deterministic at 8 threads: up to round 4, eco_r15's log equals eco_r15a's line for line, apart from
+run times.
 The ECO's log, with slow and fast loaded in one session (sign-off's extraction of the base in round 1, its own
 extraction after):
 
