@@ -252,10 +252,9 @@ Each clock domain has its own asynchronous active-low reset, ``rst_core_n`` and 
 asynchronously and released inside the block through a two-stage synchronizer of its domain, so the chip can release it
 at any time. The two resets need no order between them. Either may be asserted alone, and either clears both halves of
 the sample ingress. Each reset must be held for at least 211.8 ns with both clocks running, which is 18 ``clk_core``
-cycles and more than four ``clk_fe`` cycles. ``cmd_ready``, ``sym_ready``, ``dm_req_ready``, ``sts_valid`` and
-``dm_rsp_valid`` are low from the assertion of ``rst_core_n`` until at least the second rising edge of ``clk_core`` after
-its release. Inside the block ``rst_core_n`` clears the core registers from the second rising edge of ``clk_core`` after
-its assertion, and the registers that drive the memories at the third, so memory contents are kept. The effect of each reset is given in
+cycles and more than four ``clk_fe`` cycles. Inside the block ``rst_core_n`` clears the core registers from the second
+rising edge of ``clk_core`` after its assertion, and the registers that drive the memories at the third, so memory
+contents are kept. The effect of each reset, and when the handshake outputs are low around ``rst_core_n``, are given in
 the Krabi-RLIC interface, Resets. In test mode both synchronizers are bypassed and the resets follow their ports.
 
 Scan

@@ -576,17 +576,19 @@ of the core half.
 
 No port accepts a transfer while the logic behind it is in reset. ``cmd_ready``, ``sym_ready`` and ``dm_req_ready`` are low,
 and ``sts_valid`` and ``dm_rsp_valid`` are low, from the assertion of ``rst_core_n`` through the second rising edge of
-``clk_core`` after its release, so no transfer takes place at those edges. The ready outputs are high at the fourth edge
-at the earliest. Samples are dropped while either reset holds the ingress and at the first two rising edges of ``clk_fe``
-after its release, and then until the first ``fe_subframe_start``.
+``clk_core`` after its release, so no transfer takes place at those edges. The ready outputs are first seen high at the
+fourth edge at the earliest. Samples are dropped while either reset holds the ingress and at the first two rising edges
+of ``clk_fe`` after its release, and then until the first ``fe_subframe_start``.
 
 In test mode both synchronizers are bypassed, so the resets follow the reset ports and scan controls them.
 
 Latencies
 ---------
 
-Cycles are those of ``clk_core`` unless a row names ``clk_fe``. Where a bound passes through a synchronizer, it assumes
-that the synchronizer resolves at the first edge. One that resolves late adds a cycle of its clock.
+Cycles are those of ``clk_core`` unless a row names ``clk_fe``. A bound counts to the rising edge at which the register
+behind the event changes, so a transfer that the change allows takes place at the next edge. Where a bound passes
+through a synchronizer, it assumes that the synchronizer resolves at the first edge. One that resolves late adds a cycle
+of its clock.
 
 .. list-table::
    :header-rows: 1
