@@ -287,6 +287,21 @@ module krabi_rlic_tb;
     endcase
   endfunction
 
+  // bits that a status word may set; every other bit is zero
+  function automatic logic [63:0] status_fields(input logic [3:0] kind, input int word);
+    logic [63:0] header;
+    header = 64'hFFFF_F800_0000_0000;
+    case (kind)
+      4'd1: return header | 64'h0000_0000_0000_FFFF;
+      4'd2: return header | 64'h0000_0080_0000_0000;
+      4'd3: return header | 64'h0000_000F_0000_0000;
+      4'd4: return word == 0 ? header | 64'h0000_0000_FFFF_FFFF : 64'h0000_03FF_FFFF_FFFF;
+      4'd5: return word == 0 ? header : 64'h03C0_00FF_FFFF_FFFF;
+      4'd6: return 64'hF000_0000_0000_0000;
+      default: return 64'd0;
+    endcase
+  endfunction
+
   bit sts_hold;
 
   always @(negedge clk_core) begin
@@ -305,6 +320,10 @@ module krabi_rlic_tb;
         if (sts_last) begin
           if (packet_words_for(assembly[0][63:60]) != assembly_length)
             fail_now($sformatf("status packet of type %0d has %0d words", assembly[0][63:60], assembly_length));
+          for (int i = 0; i < assembly_length; i++)
+            if ((assembly[i] & ~status_fields(assembly[0][63:60], i)) != 64'd0)
+              fail_now($sformatf("word %0d of a status packet of type %0d sets %016h outside its fields: %016h", i,
+                                 assembly[0][63:60], assembly[i] & ~status_fields(assembly[0][63:60], i), assembly[i]));
           if (assembly[0][63:60] != 4'd6 && !(assembly[0][63:60] == 4'd3 && assembly[0][35:32] == 4'd6)
               && !tag_issued[assembly[0][59:52]])
             fail_now($sformatf("status packet for tag %0d, which no command carried: %016h", assembly[0][59:52],
@@ -2453,6 +2472,13 @@ module krabi_rlic_tb;
     expect_estimates(tags[5], "G   ", 2, "G2  ");
     read_ring(2);
     check_image(2, "e2  ");
+
+    note("context writes of users A, B, G and H once their re-estimates have loaded their contexts");
+    send_context_unheld(context_entry("A   "), context_user(context_entry("A   ")), "after its re-estimate of ring 2");
+    send_context_unheld(context_entry("B   "), context_user(context_entry("B   ")), "after its re-estimate of ring 3");
+    send_context_unheld(context_entry("G   "), context_user(context_entry("G   ")), "after its re-estimates of rings 0 and 2");
+    send_context_unheld(context_entry("H   "), context_user(context_entry("H   ")), "after its re-estimate of ring 1");
+    note("check context writes of users A, B, G and H transferred in 9 consecutive cycles after their re-estimates");
 
     note("a re-estimate of ring 7 owns it: the cancel sent right behind it waits, while a demodulator burst holds the re-estimator back");
     wait_started(descriptor);
