@@ -24,7 +24,7 @@ of the RTL of release 1.0.
      - serious
      - A pass uses the last context written before its command. The parser holds a context write header while an
        earlier pass of that user has not loaded its context
-     - bench ``test=order``, message model
+     - bench ``test=order``, ``test=reestimate`` (a context write after each user's re-estimates), message model
    * - R2
      - The demodulator streams 2,048 reads to a memory that lane 0 owns. With the demodulator ahead of the lanes the pass
        takes 18,648 cycles, over the 16,600 limit
